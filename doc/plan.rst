@@ -1,0 +1,435 @@
+Iona-SPMV implementation plan
+=============================
+
+Iona-SPMV streams a sparse matrix in compressed-row order, four nonzeros per
+cycle, and either multiplies it by a 4,096-entry x vector held in eight SRAM
+banks or adds weighted terms into a 2,048-entry scatter accumulator z. It is
+built in IHP SG13G2 at 118 MHz as two levels. The lane partition
+``iona_lane`` is hardened once and placed four times. The top ``iona_spmv``
+holds the shared logic and the partition instances ``u_lane0`` to
+``u_lane3``. What the ports do is specified in the interface document; this
+document covers how the unit is built.
+
+Data flow
+---------
+
+The host port feeds the operation queue and the row-extent queue. The front
+end takes the active operation's beats, splits them into rows by the extents,
+and passes each beat to the conflict unit. The conflict unit computes the
+bank, rank and merge pattern of every slot and issues the beat when every
+queue that it needs has room. An issued beat goes out in one cycle to all four
+lanes: slot i to lane i on the slot stream, and the beat's x requests to every
+lane on the request broadcast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Operation
+     - Path
+   * - ``LOAD_X``
+     - request broadcast, x bank queue, x bank write
+   * - ``GATHER``, ``MAC``
+     - request broadcast, x bank queue, x bank read, return broadcast,
+       reorder buffer of the requesting lane, multiplier and accumulator,
+       partial FIFO, row reduction, result queue
+   * - ``SCATTER``
+     - slot stream, lane multiplier, scatter term to the top, merge of
+       same-index terms, scatter request broadcast, scatter bank queue,
+       read-add-write
+   * - ``DRAIN_Z``
+     - scatter request broadcast, scatter bank read-clear, partial FIFO,
+       row reduction, result queue
+
+Bank mapping
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Memory
+     - Bank
+     - Address
+     - Lane
+   * - x
+     - index bits 2:0
+     - index bits 11:3
+     - bank / 2 (banks 2L and 2L+1 in lane L)
+   * - z
+     - index bits 1:0
+     - index bits 10:2
+     - bank
+
+Tags and flow control
+~~~~~~~~~~~~~~~~~~~~~
+
+Beat number k of the unit carries tag k mod 32 to every lane. A lane retires
+its slots in tag order and pulses ``lane_retire`` once for each. The conflict
+unit issues beat k only when every lane has retired beat k-32, so a tag is
+never reused while in flight.
+
+The top keeps an occupancy count for each of the twelve bank queues (eight x,
+four scatter). It adds the requests that a beat reserves when the beat issues
+and subtracts one for each pop that a lane reports. A beat issues only when
+every queue that it targets has room for all of its requests, counted after
+the scatter merge. The count never falls below the queue's own occupancy, so
+a queue never overflows.
+
+Each slot of a beat gets a rank: its position among the beat's requests to the
+same bank, in slot order. A lane writes a request at its queue's tail plus its
+rank, and moves the tail by the number of the beat's requests to that queue.
+So every bank queue takes up to four writes and one read per cycle.
+
+A lane sends partial sums to the top with credits. The top's row reduction
+holds a receive FIFO of ``PART_CREDITS`` = 8 entries per lane. A lane starts
+with 8 credits after reset, spends one per ``part_valid``, and gets one back
+for each ``part_credit`` pulse.
+
+Scatter terms
+~~~~~~~~~~~~~
+
+A lane returns the term of each ``SCATTER`` slot at a fixed latency: the term
+leaves the lane's output register on the fourth ``clk`` edge after the edge
+at which the top's slot register launched the slot. The conflict unit decides
+the merge pattern and the scatter ranks at issue, from the indices alone, and
+reserves scatter queue space for the merged terms only. The top carries that
+decision in a delay line to meet the returning terms, adds terms that share an
+index, and broadcasts at most one request per index on the scatter request
+broadcast. An index with bit 11 set never reaches a bank, because its slot is
+dropped.
+
+Operation boundaries
+~~~~~~~~~~~~~~~~~~~~
+
+An operation starts only when every slot of the previous operation has been
+retired in every lane and the previous operation's scatter terms have all been
+written. A lane retires a ``MAC`` or ``GATHER`` slot after its product or value
+has left the accumulator stage, so that its partial sum is in the partial FIFO
+before the next operation can push anything there. It retires a ``SCATTER``
+slot when the term leaves the lane, and a ``LOAD_X`` or ``DRAIN_Z`` slot on
+arrival.
+
+Latencies
+---------
+
+The gather round trip counts from the edge at which the conflict register
+launches a request (edge 0) to the edge at which the x value is written into
+the requesting lane's reorder buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - conflict register
+     - top, west
+   * - 1
+     - request broadcast register
+     - top, above the owning lane
+   * - 2
+     - lane input pin register, which is the queue's input
+     - lane, north edge
+   * - 3
+     - SRAM address capture (empty queue passes the pin register straight on)
+     - lane, at the macro
+   * - 4
+     - data register, which drives the lane's output pin
+     - lane, at the macro
+   * - 5
+     - return broadcast register
+     - top, above the owning lane
+   * - 6
+     - lane input pin register
+     - requesting lane, north edge
+   * - 7
+     - reorder buffer write
+     - requesting lane
+
+A request that waits in its queue takes one edge more for each cycle of
+waiting. Without conflicts the round trip is seven edges, within the limit of
+eight.
+
+The scatter read-add-write accepts one term per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 0
+     - queue head presented to the read port
+   * - 1
+     - read address captured by the macro
+   * - 2
+     - data register
+   * - 3
+     - add register, sum of the term and the newest value of its address
+   * - 4
+     - write register, which drives the write port
+   * - 5
+     - write captured by the macro
+
+The two-port macro gives stale data when it reads and writes one address on
+the same edge. A term read at edge e therefore takes its operand from the
+newest in-flight sum of the same address whose write reaches the macro at or
+after e. Those are the sums held in the add register, the write register and
+two history registers that keep the last two written (address, sum) pairs. A
+term d cycles behind an earlier term to the same address takes the add
+register for d = 1, the write register for d = 2, the first history register
+for d = 3 and the second for d = 4. From d = 5 the macro's own read is
+current. A drain is a read-add-write that writes 0 and returns the operand.
+
+Lane partition ports
+--------------------
+
+All lane ports are on the north edge. Every input is registered at its pin,
+and every output comes from a register, the x bank read data straight from the
+data register beside its macro. Bit fields of a per-slot or per-bank bus are
+packed with slot or bank 0 in the low bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronized core reset from the top
+   * - ``lane_id``
+     - in
+     - 2
+     - lane number, tied at the top
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_clk``
+     - in
+     - 5
+     - shift phases
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - the lane's chains
+   * - ``xreq_valid``
+     - in
+     - 4
+     - x request of slot i present
+   * - ``xreq_write``
+     - in
+     - 1
+     - the beat writes x (``LOAD_X``)
+   * - ``xreq_tag``
+     - in
+     - 5
+     - the beat's tag
+   * - ``xreq_bank``
+     - in
+     - 12
+     - 3 bits per slot
+   * - ``xreq_addr``
+     - in
+     - 36
+     - 9 bits per slot
+   * - ``xreq_rank``
+     - in
+     - 8
+     - 2 bits per slot
+   * - ``xreq_wdata``
+     - in
+     - 64
+     - 16 bits per slot
+   * - ``sreq_valid``
+     - in
+     - 4
+     - scatter request i present
+   * - ``sreq_drain``
+     - in
+     - 1
+     - the requests are drains
+   * - ``sreq_bank``
+     - in
+     - 8
+     - 2 bits per request
+   * - ``sreq_addr``
+     - in
+     - 36
+     - 9 bits per request
+   * - ``sreq_rank``
+     - in
+     - 8
+     - 2 bits per request
+   * - ``sreq_value``
+     - in
+     - 76
+     - merged term, 19 bits per request
+   * - ``ret_valid``
+     - in
+     - 8
+     - return of x bank b present
+   * - ``ret_data``
+     - in
+     - 128
+     - 16 bits per bank
+   * - ``ret_lane``
+     - in
+     - 8
+     - requesting lane, 2 bits per bank
+   * - ``ret_tag``
+     - in
+     - 40
+     - 5 bits per bank
+   * - ``slot_valid``
+     - in
+     - 1
+     - this lane's slot of the beat
+   * - ``slot_op``
+     - in
+     - 3
+     - opcode of the beat
+   * - ``slot_tag``
+     - in
+     - 5
+     - the beat's tag
+   * - ``slot_value``
+     - in
+     - 16
+     - the slot's value
+   * - ``slot_weight``
+     - in
+     - 16
+     - w[r] of the slot's row
+   * - ``slot_row_end``
+     - in
+     - 1
+     - this lane's last slot of its row
+   * - ``slot_drop``
+     - in
+     - 1
+     - the slot is dropped
+   * - ``part_credit``
+     - in
+     - 1
+     - the top freed one receive entry
+   * - ``xret_valid``
+     - out
+     - 2
+     - read data of the lane's x bank j present
+   * - ``xret_data``
+     - out
+     - 32
+     - 16 bits per bank
+   * - ``xret_lane``
+     - out
+     - 4
+     - requesting lane, 2 bits per bank
+   * - ``xret_tag``
+     - out
+     - 10
+     - 5 bits per bank
+   * - ``xq_pop``
+     - out
+     - 2
+     - x bank queue j popped one entry
+   * - ``sq_pop``
+     - out
+     - 1
+     - scatter bank queue popped one entry
+   * - ``lane_retire``
+     - out
+     - 1
+     - one slot retired
+   * - ``part_valid``
+     - out
+     - 1
+     - partial sum present
+   * - ``part_data``
+     - out
+     - 40
+     - partial sum, or a sign-extended gathered or drained value
+   * - ``term_valid``
+     - out
+     - 1
+     - scatter term present
+   * - ``term_value``
+     - out
+     - 17
+     - rounded term
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 20 20
+
+   * - Memory
+     - Macro
+     - Count
+     - Place
+     - Clock to output, slow
+   * - x bank
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 8
+     - lane, south edge
+     - 6.25 ns
+   * - scatter bank
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+     - lane, south edge
+     - 6.56 ns
+   * - row-extent queue
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - top, west end
+     - 5.25 ns
+   * - result queue
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - top, east end
+     - 5.25 ns
+
+Every SRAM output goes straight into a register beside the macro.
+``A_DLY`` and ``B_DLY`` are tied high, the byte masks are all ones and the
+BIST inputs are tied off. The memory enables are gated off while ``scan_en``
+is high.
+
+Clocks and resets
+-----------------
+
+Each level splits its registers into five phase groups of about equal size.
+The clock of group k is ``clk OR (scan_clk[k] AND scan_mode)``, built by the
+``iona_clock_combine`` wrapper. The housekeeping registers of the top use
+``hk_clk`` in place of ``clk``. The selection never depends on ``scan_en``.
+
+``rst_n`` is sampled by a two-stage synchronizer at the top, with no
+asynchronous clear. Each level then retimes the synchronized reset once, and
+that register clears the level's logic through the asynchronous clear pins.
+Assertion and release are therefore both launched from a ``clk`` edge, and the
+timer checks the clear-to-output paths into the SRAM pins against the macros'
+setup and hold. This is why an SRAM never sees a half-cleared address or
+enable. In scan mode the synchronizer and the retiming register are bypassed
+by ``rst_n``.
+
+``hk_rst_n`` clears the housekeeping logic asynchronously and is released
+through a two-stage synchronizer on ``hk_clk``. The housekeeping side keeps a
+copy of the core's reset state, set asynchronously by ``rst_n`` and released
+through a two-stage synchronizer. The copy then passes two more ``hk_clk``
+registers before any logic reads it, and a core register's response is held
+back until that delayed copy covers the cycle in which the response was
+captured.
+
+Sizing
+------
+
+``REQ_QUEUE_DEPTH`` sets the entries of each bank queue. It is planned at 16
+and may be set from 8 to 24 after the first synthesis.
