@@ -149,12 +149,12 @@ the table. Budgets count from the mean clock arrival at the registers.
      - shift clock phases 0 to 4
    * - ``scan_in``
      - in
-     - 29
+     - 31
      - phase clocks
      - chain inputs
    * - ``scan_out``
      - out
-     - 29
+     - 31
      - phase clocks
      - chain outputs, low while ``scan_mode`` is low
 
@@ -505,7 +505,7 @@ Core reset alone
 
 * Every operation, queued word, extent, beat and result is discarded.
   ``nz_tready``, ``host_ready`` and ``res_tvalid`` are low from the edge at
-  which the reset takes effect until three ``clk`` edges after ``rst_n`` rises.
+  which the reset takes effect until four ``clk`` edges after ``rst_n`` rises.
   The first transfer can be made on the edge after they rise.
 * x and z keep their entries, except entries that an operation interrupted by
   the reset was writing, which are undefined.
@@ -544,6 +544,6 @@ pulse. While ``scan_en`` is high the memories are disabled. The reset
 synchronizers are bypassed in scan mode, so ``rst_n`` and ``hk_rst_n`` act
 directly.
 
-There are 29 chains. Chains 0 to 4 are in the top level. Chains 5 to 28 are in
+There are 31 chains. Chains 0 to 6 are in the top level. Chains 7 to 30 are in
 the four lanes, six each, lane 0 first. Each chain shifts its phase 4 flops
 first and its phase 0 flops last.

@@ -282,7 +282,7 @@ packed with slot or bank 0 in the low bits.
      - 16 bits per bank
    * - ``ret_lane``
      - in
-     - 8
+     - 16
      - requesting lane, 2 bits per bank
    * - ``ret_tag``
      - in

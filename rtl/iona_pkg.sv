@@ -23,7 +23,7 @@ package iona_pkg;
   // scan chains
   localparam int PHASES      = 5;
   localparam int LANE_CHAINS = 6;
-  localparam int TOP_CHAINS  = 5;
+  localparam int TOP_CHAINS  = 7;
   localparam int SCAN_CHAINS = TOP_CHAINS + LANES * LANE_CHAINS;
 
   // register map
