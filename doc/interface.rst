@@ -149,12 +149,12 @@ the table. Budgets count from the mean clock arrival at the registers.
      - shift clock phases 0 to 4
    * - ``scan_in``
      - in
-     - 31
+     - 32
      - phase clocks
      - chain inputs
    * - ``scan_out``
      - out
-     - 31
+     - 32
      - phase clocks
      - chain outputs, low while ``scan_mode`` is low
 
@@ -544,6 +544,6 @@ pulse. While ``scan_en`` is high the memories are disabled. The reset
 synchronizers are bypassed in scan mode, so ``rst_n`` and ``hk_rst_n`` act
 directly.
 
-There are 31 chains. Chains 0 to 6 are in the top level. Chains 7 to 30 are in
+There are 32 chains. Chains 0 to 7 are in the top level. Chains 8 to 31 are in
 the four lanes, six each, lane 0 first. Each chain shifts its phase 4 flops
 first and its phase 0 flops last.

@@ -2,7 +2,7 @@
 module iona_lane
   import iona_pkg::*;
 #(
-  parameter int REQ_QUEUE_DEPTH = 16
+  parameter int REQ_QUEUE_DEPTH = BANK_QUEUE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -20,10 +20,13 @@ package iona_pkg;
   localparam int PART_CREDITS = 8;
   localparam int MAX_ROW_NZ   = 2044;
 
+  // bank queue entries, the lane's REQ_QUEUE_DEPTH, 8 to 24 in steps of 4
+  localparam int BANK_QUEUE_DEPTH = 12;
+
   // scan chains
   localparam int PHASES      = 5;
   localparam int LANE_CHAINS = 6;
-  localparam int TOP_CHAINS  = 7;
+  localparam int TOP_CHAINS  = 8;
   localparam int SCAN_CHAINS = TOP_CHAINS + LANES * LANE_CHAINS;
 
   // register map

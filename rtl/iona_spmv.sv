@@ -43,7 +43,7 @@ module iona_spmv
 );
 
   // Bank queue depth, the lane's REQ_QUEUE_DEPTH
-  localparam int REQ_QUEUE_DEPTH = 16;
+  localparam int REQ_QUEUE_DEPTH = BANK_QUEUE_DEPTH;
 
   // Phase group of each unit instance, balanced on flop counts
   localparam int PHASE_RESET    = 0;
