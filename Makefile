@@ -1,0 +1,46 @@
+# Iona-SPMV build
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+JOBS ?= 8
+export TMPDIR ?= /tmp
+
+.PHONY: all check test cases cases-check model bench early signoff views clean
+
+all: check
+
+include flow/iona_lane.mk
+-include flow/iona_spmv.mk
+
+# Reference model self-test
+test:
+	$(PYTHON) -m pytest -q tests
+
+# Bench cases from the reference model
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# Committed cases must equal what the generator writes
+cases-check:
+	$(PYTHON) tests/gen_cases.py --out build/cases
+	diff -r -q tests/cases build/cases
+
+# Protocol models, outside CI
+model:
+	bash model/run_models.sh
+
+# Testbench with mutants at both levels
+bench:
+	signoff run signoff/iona_spmv.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/iona_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_lane
+
+# Constraints and taps before routing
+early: lane-place-gp
+	signoff run signoff/iona_lane.toml -j $(JOBS) --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_lane
+	signoff run signoff/iona_spmv.toml -j $(JOBS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
+
+# What CI runs on every landing
+check: test cases-check bench lane-place-gp lane-check lane-check-bad early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,61 @@
+# Lane partition flow targets
+
+LANE_WORK = $(abspath build/flow/iona_lane)
+LANE_CONFIG = $(abspath flow/iona_lane/config.mk)
+LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/iona_lane/base
+LANE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=6
+LANE_CHECK = CHECK_ODB=$(1) $(LANE_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: lane-synth lane-units lane-floorplan lane-place-gp lane-place lane-timing lane-check lane-check-dp lane-check-bad lane-image lane-clean
+
+# Stages
+lane-synth:
+	$(LANE_FLOW) synth
+
+# Cells per unit, from a second mapping that keeps the hierarchy
+lane-units: lane-synth
+	cd $(LANE_WORK) && TMPDIR=/tmp DESIGN_NAME=iona_lane CLOCK_GATE_MIN_FLOPS=4 \
+	  UNITS_RTLIL=$(LANE_RESULTS)/1_1_yosys_canonicalize.rtlil SYNTH_VIEWS=$(abspath flow/common/views.v) \
+	  UNITS_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  UNITS_REPORT=$(LANE_WORK)/reports/ihp-sg13g2/iona_lane/base/synth_units.txt \
+	  yosys -q -c $(abspath flow/common/synth_units.tcl)
+
+lane-floorplan:
+	$(LANE_FLOW) floorplan
+
+# Through global placement with stitched chains, as CI runs it
+lane-place-gp:
+	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
+
+# Through detailed placement
+lane-place:
+	$(LANE_FLOW) place
+
+# Slow-corner timing and worst paths after detailed placement
+lane-timing:
+	TIMING_ODB=3_5_place_dp.odb TIMING_SDC=3_place.sdc \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
+
+# Floorplan and scan targets, after global placement as in CI, and after detailed placement
+lane-check:
+	$(call LANE_CHECK,$(LANE_RESULTS)/3_3_place_gp.odb,check_floorplan)
+
+lane-check-dp:
+	$(call LANE_CHECK,$(LANE_RESULTS)/3_5_place_dp.odb,check_floorplan_dp)
+
+# The same check on a copy spoiled by scripts/spoil_floorplan.tcl, which must fail
+lane-check-bad:
+	CHECK_SPOIL=$(abspath scripts/spoil_floorplan.tcl) $(call LANE_CHECK,$(LANE_RESULTS)/3_3_place_gp.odb,check_floorplan_bad); \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "lane-check-bad: the check passed a spoiled layout"; exit 1; fi; \
+	echo "lane-check-bad: the check failed the spoiled layout, as it must"
+
+# Layout picture of the placed lane
+lane-image:
+	cd $(LANE_WORK) && \
+	  IMAGE_ODB=$(firstword $(wildcard $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_RESULTS)/3_3_place_gp.odb)) \
+	  IMAGE_PNG=$(LANE_WORK)/iona_lane_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash $(abspath flow/common/save_image.tcl)
+
+lane-clean:
+	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/objects $(LANE_WORK)/reports
