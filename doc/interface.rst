@@ -405,6 +405,52 @@ is set and the operation ends as follows.
 Either way a ``MAC`` gives exactly R results, and the next operation starts
 with its own first extent.
 
+Latency and throughput
+----------------------
+
+The bounds below hold with ``res_tready`` held high, with every operation word
+already queued and with ``nz_tvalid`` high whenever a beat is due. Cycles are
+``clk`` cycles, counted from the edge of one transfer to the edge of the
+other. A rate counts the beats or nonzeros of one operation over the cycles
+from its first beat to its last beat, or to its last result beat where the
+table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Measure
+     - Case
+     - Bound
+   * - ``GATHER`` latency
+     - A ``GATHER`` of one slot, started while no other operation is active,
+       from the transfer of its beat to the transfer of its result beat
+     - at most 28 cycles
+   * - Turnaround
+     - Two ``GATHER`` operations of one slot each, one after the other, from
+       the result beat of the first to the result beat of the second
+     - at most 22 cycles
+   * - ``SCATTER`` rate
+     - Every beat names four different z banks (index bits 1:0)
+     - at least 0.8 beats per cycle
+   * - ``SCATTER`` rate on one bank
+     - Every beat holds three different indices in one z bank and one index
+       in another bank
+     - at least 0.26 beats per cycle
+   * - ``MAC`` rate
+     - 8,192 nonzeros with indices drawn uniformly from 0 to 4,095 and row
+       counts from 1 to 32, to the last result beat
+     - at least 3.2 nonzeros per cycle
+
+The unit as built, with bank queues of 12 entries, takes 23 cycles for the
+latency and 18 for the turnaround, and runs at 1.0, 0.29 and 3.9 of the rates
+in table order. The latency,
+turnaround and first ``SCATTER`` bound keep about 25% of margin over those
+figures. The ``MAC`` bound is the throughput target of the unit. A z bank
+takes one term per cycle, so three terms a beat in one bank allow at most 0.33
+beats per cycle. The bank queue space limits the unit to 0.29, and one entry
+less would cost about 12%, so that bound keeps only 10% of margin.
+
 Registers
 ---------
 

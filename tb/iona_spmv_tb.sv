@@ -27,6 +27,16 @@ module iona_spmv_tb;
   localparam logic [7:0] COMMAND_QUIET      = 8'h1E;
   localparam logic [7:0] COMMAND_END        = 8'h1F;
   localparam logic [7:0] COMMAND_FIRST_HOST = 8'h20;
+  localparam logic [7:0] COMMAND_TIMING     = 8'h21;
+  localparam logic [7:0] COMMAND_BOUND      = 8'h22;
+
+  // figures and timing measurements
+  localparam logic [7:0] FIGURE_WORKLOAD   = 8'd0;
+  localparam logic [7:0] FIGURE_RANDOM_MAC = 8'd1;
+  localparam logic [7:0] FIGURE_BEAT_RATE  = 8'd2;
+  localparam int TIMING_OFF        = 0;
+  localparam int TIMING_LATENCY    = 1;
+  localparam int TIMING_TURNAROUND = 2;
 
   localparam logic [31:0] CASE_MAGIC = 32'h494F4E41;
 
@@ -158,6 +168,16 @@ module iona_spmv_tb;
   longint last_result_cycle = -1;
   realtime first_beat_time = 0.0;
   realtime last_beat_time = 0.0;
+  longint  measured_beats = 0;
+  longint  last_beat_cycle = -1;
+
+  // latency and turnaround samples
+  int     timing_kind = TIMING_OFF;
+  longint timing_beat_cycle = -1;
+  longint timing_result_cycle = -1;
+  longint timing_samples = 0;
+  longint timing_worst = 0;
+  longint timing_best = 0;
 
   // checking state
   int      failures = 0;
@@ -284,7 +304,10 @@ module iona_spmv_tb;
           first_beat_time = $realtime;
         end
         last_beat_time = $realtime;
+        last_beat_cycle = cycle;
+        measured_beats = measured_beats + 1;
       end
+      timing_beat_cycle = cycle;
     end
     beat_random = next_random(beat_random);
     if (beat_flush) begin
@@ -303,6 +326,17 @@ module iona_spmv_tb;
     end
   end
 
+  // Keep the extremes of the timing samples
+  function automatic void take_sample(input longint cycles);
+    if (timing_samples == 0 || cycles > timing_worst) begin
+      timing_worst = cycles;
+    end
+    if (timing_samples == 0 || cycles < timing_best) begin
+      timing_best = cycles;
+    end
+    timing_samples = timing_samples + 1;
+  endfunction
+
   // Check result beats against the expected ones
   always @(posedge clk) begin
     logic [74:0] expected;
@@ -312,6 +346,13 @@ module iona_spmv_tb;
       if (measure_armed) begin
         last_result_cycle = cycle;
       end
+      if (timing_kind == TIMING_LATENCY && timing_beat_cycle >= 0) begin
+        take_sample(cycle - timing_beat_cycle);
+        timing_beat_cycle = -1;
+      end else if (timing_kind == TIMING_TURNAROUND && timing_result_cycle >= 0) begin
+        take_sample(cycle - timing_result_cycle);
+      end
+      timing_result_cycle = cycle;
       if (!discard_results) begin
         if (expect_index >= expect_limit) begin
           fail($sformatf("unexpected result beat %h keep %h last %b", res_tdata, res_tkeep, res_tlast));
@@ -677,6 +718,7 @@ module iona_spmv_tb;
     string        message;
     logic [31:0]  read_data;
     longint       since;
+    longint       rate;
     int           tries;
     bit           finished;
     finished = 1'b0;
@@ -719,7 +761,9 @@ module iona_spmv_tb;
           if (command[128]) begin
             measure_armed = 1'b1;
             first_beat_cycle = -1;
+            last_beat_cycle = -1;
             last_result_cycle = -1;
+            measured_beats = 0;
           end
           segment_hosts   = host_transfers;
           segment_beats   = beat_transfers;
@@ -775,17 +819,61 @@ module iona_spmv_tb;
           reset_off(command[128], command[129]);
         end
         COMMAND_FIGURE: begin
-          if (first_beat_cycle < 0 || last_result_cycle < first_beat_cycle) begin
+          if (command[135:128] == FIGURE_BEAT_RATE) begin
+            if (measured_beats < 2) begin
+              fail("no beats were measured for the beat rate");
+            end else begin
+              rate = (measured_beats * 1000) / (last_beat_cycle - first_beat_cycle + 1);
+              $display("[%0d] %0d beats in %0d cycles, %0d beats per 1000 cycles, bound %0d", cycle, measured_beats,
+                       last_beat_cycle - first_beat_cycle + 1, rate, command[95:64]);
+              if (rate < longint'(command[95:64])) begin
+                fail($sformatf("%0d beats per 1000 cycles, below the bound of %0d", rate, command[95:64]));
+              end
+            end
+          end else if (first_beat_cycle < 0 || last_result_cycle < first_beat_cycle) begin
             fail("nothing was measured for the figure");
-          end else if (command[135:128] == 8'd1) begin
-            $display("FIGURE random_nz_per_kcycle %0d", (longint'(command[31:0]) * 1000) / (last_result_cycle - first_beat_cycle + 1));
+          end else if (command[135:128] == FIGURE_RANDOM_MAC) begin
+            rate = (longint'(command[31:0]) * 1000) / (last_result_cycle - first_beat_cycle + 1);
+            $display("FIGURE random_nz_per_kcycle %0d", rate);
             $display("random_mac: %0d nonzeros in %0d cycles", command[31:0], last_result_cycle - first_beat_cycle + 1);
+            if (rate < longint'(command[95:64])) begin
+              fail($sformatf("%0d nonzeros per 1000 cycles, below the bound of %0d", rate, command[95:64]));
+            end
           end else begin
+            rate = (measured_beats * 1000) / (last_beat_cycle - first_beat_cycle + 1);
             $display("FIGURE cycles %0d", last_result_cycle - first_beat_cycle + 1);
             $display("FIGURE stream_start_ns %0.1f", first_beat_time);
             $display("FIGURE stream_end_ns %0.1f", last_beat_time);
+            $display("workload: %0d beats in %0d cycles, %0d beats per 1000 cycles", measured_beats,
+                     last_beat_cycle - first_beat_cycle + 1, rate);
+            if (rate < longint'(command[95:64])) begin
+              fail($sformatf("%0d beats per 1000 cycles, below the bound of %0d", rate, command[95:64]));
+            end
           end
           measure_armed = 1'b0;
+        end
+        COMMAND_TIMING: begin
+          @(negedge clk);
+          timing_kind = int'(command[7:0]);
+          timing_beat_cycle = -1;
+          timing_result_cycle = -1;
+          timing_samples = 0;
+          timing_worst = 0;
+          timing_best = 0;
+        end
+        COMMAND_BOUND: begin
+          message = command[135:128] == 8'(TIMING_LATENCY) ? "gather latency" : "operation turnaround";
+          $display("[%0d] %s: %0d samples, %0d to %0d cycles, bound %0d", cycle, message, timing_samples,
+                   timing_best, timing_worst, command[31:0]);
+          if (timing_kind != int'(command[135:128])) begin
+            fail($sformatf("%s was not being measured", message));
+          end else if (timing_samples < longint'(command[63:32])) begin
+            fail($sformatf("%s: %0d samples, expected at least %0d", message, timing_samples, command[63:32]));
+          end else if (timing_worst > longint'(command[31:0])) begin
+            fail($sformatf("%s of %0d cycles, over the bound of %0d", message, timing_worst, command[31:0]));
+          end
+          message = "";
+          timing_kind = TIMING_OFF;
         end
         COMMAND_TRIGGER: begin
           since = cycle;

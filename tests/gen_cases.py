@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # Iona-SPMV bench case generator
+import argparse
 import os
 import random
 import sys
@@ -41,8 +42,30 @@ REG_RESET = 0x1D
 QUIET = 0x1E
 END = 0x1F
 FIRST_HOST = 0x20
+TIMING = 0x21
+BOUND = 0x22
+
+FIGURE_WORKLOAD = 0
+FIGURE_RANDOM_MAC = 1
+FIGURE_BEAT_RATE = 2
+
+TIMING_OFF = 0
+TIMING_LATENCY = 1
+TIMING_TURNAROUND = 2
 
 CASE_MAGIC = 0x494F4E41
+
+# latency bounds in clk cycles, rate bounds per 1000 clk cycles
+GATHER_LATENCY = 28
+GATHER_TURNAROUND = 22
+RANDOM_NZ_PER_KCYCLE = 3200
+SCATTER_BEATS_PER_KCYCLE = 800
+HOT_BANK_BEATS_PER_KCYCLE = 260
+
+# Repeat each timed pattern often enough that a stall of up to 64 cycles cannot hide between samples
+TIMING_REPEATS = 24
+HOT_BANK_BEATS = 200
+
 MAX_REPEAT = 1 << 16
 CORE_RESET_CYCLES = 4
 HK_RESET_CYCLES = 3
@@ -187,8 +210,14 @@ class Case:
     def quiet(self, cycles):
         self.command(QUIET, cycles)
 
-    def figure(self, which, nonzeros=0):
-        self.command(FIGURE, nonzeros, which)
+    def figure(self, which, nonzeros=0, minimum=0):
+        self.command(FIGURE, nonzeros | (minimum << 64), which)
+
+    def timing(self, kind):
+        self.command(TIMING, kind)
+
+    def bound(self, kind, cycles, samples):
+        self.command(BOUND, cycles | (samples << 32), kind)
 
     # registers
 
@@ -336,12 +365,12 @@ class Case:
     def end(self):
         self.command(END)
 
-    def write(self):
+    def write(self, folder):
         kinds = [record[0] for record in self.records]
         for kind, depth in ((RECORD_HOST, 16384), (RECORD_BEAT, 32768), (RECORD_EXPECT, 32768)):
             assert kinds.count(kind) <= depth, f"{self.name}: too many records of kind {kind} for the bench"
         assert len(kinds) <= 65536 and sum(kind >= NOTE for kind in kinds) <= 16384
-        path = os.path.join(CASES, f"{self.name}.hex")
+        path = os.path.join(folder, f"{self.name}.hex")
         with open(path, "w") as file:
             file.write(HEADER_TEXT + "\n")
             for record in self.records:
@@ -373,7 +402,7 @@ def workload():
         total += count
     rows = [(case.random_value(), row) for row in rows_of(slots, counts)]
     case.segment(join(scatter_op(rows), drain_op()), measure=True)
-    case.figure(0)
+    case.figure(FIGURE_WORKLOAD, minimum=SCATTER_BEATS_PER_KCYCLE)
     case.end()
     return case
 
@@ -392,7 +421,22 @@ def random_mac():
         total += count
     slots = case.random_slots(nonzeros)
     case.segment(mac_op(rows_of(slots, counts)), measure=True)
-    case.figure(1, nonzeros)
+    case.figure(FIGURE_RANDOM_MAC, nonzeros, RANDOM_NZ_PER_KCYCLE)
+
+    case.note("isolated single-slot GATHER, beat to result")
+    case.timing(TIMING_LATENCY)
+    for _ in range(TIMING_REPEATS):
+        case.segment(gather_op([case.rng.randrange(X_ENTRIES)]), check=False)
+        case.command(WAIT_DONE, 2000)
+        case.wait_clk(80)
+    case.bound(TIMING_LATENCY, GATHER_LATENCY, TIMING_REPEATS)
+
+    case.note("queued single-slot GATHERs, result to result")
+    case.timing(TIMING_TURNAROUND)
+    case.segment(join(*[gather_op([case.rng.randrange(X_ENTRIES)]) for _ in range(TIMING_REPEATS + 1)]), check=False)
+    case.command(WAIT_DONE, 2000)
+    case.bound(TIMING_TURNAROUND, GATHER_TURNAROUND, TIMING_REPEATS)
+    case.check()
     case.end()
     return case
 
@@ -644,6 +688,18 @@ def scatter():
         slots = [slot_word(case.random_value(), index) for _ in range(40) for index in pattern]
         case.segment(scatter_op([(case.random_value(), slots)]))
         case.drain_check()
+
+    for bank in range(4):
+        case.note(f"three terms a beat on z bank {bank}")
+        slots = []
+        for _ in range(HOT_BANK_BEATS):
+            addresses = rng.sample(range(512), 4)
+            banks = [bank] * 3 + [(bank + 1 + rng.randrange(3)) % 4]
+            rng.shuffle(banks)
+            slots += [slot_word(case.random_value(), 4 * address + target) for address, target in zip(addresses, banks)]
+        case.segment(scatter_op([(case.random_value(), slots)]), measure=True)
+        case.figure(FIGURE_BEAT_RATE, minimum=HOT_BANK_BEATS_PER_KCYCLE)
+    case.drain_check()
 
     case.note("SCATTER then DRAIN_Z back to back, last beat on z[0] to z[3]")
     for _ in range(2):
@@ -933,6 +989,13 @@ def core_reset():
     case.check_x("x keeps its entries across the core reset")
     case.drain_check("z keeps its entries across the core reset")
 
+    # A sustained GATHER uses up the lanes' partial-sum credits and gets them back every few cycles, so reset at
+    # eight consecutive beats to catch at least one with a lane out of credits.
+    case.note("core reset at eight points of a sustained GATHER")
+    for beats in range(20, 28):
+        traffic = gather_op([rng.randrange(X_ENTRIES) for _ in range(200)])
+        case.core_reset_during(traffic, {"beats": beats}, gather_op([rng.randrange(X_ENTRIES) for _ in range(7)]))
+
     case.note("core reset with results held back")
     case.segment(scatter_op(case.random_scatter_rows(60, 4, 16)))
     case.mode(ready=0)
@@ -1198,15 +1261,18 @@ RUNS = [workload, random_mac, ops, extents, scatter, errors, registers, core_res
 
 
 def main():
-    os.makedirs(CASES, exist_ok=True)
+    parser = argparse.ArgumentParser(description="Write the bench case files.")
+    parser.add_argument("--out", default=CASES, help="folder for the case files (default: tests/cases)")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
     total = 0
     for run in RUNS:
         print(f"generating {run.__name__}")
         case = run()
-        path = case.write()
+        path = case.write(arguments.out)
         size = os.path.getsize(path)
         total += size
-        print(f"wrote {os.path.relpath(path, os.path.join(HERE, '..'))}: {len(case.records)} records, {size} bytes")
+        print(f"wrote {os.path.relpath(path)}: {len(case.records)} records, {size} bytes")
     print(f"{len(RUNS)} case files, {total} bytes")
 
 
