@@ -1,0 +1,2 @@
+# Top floorplan completion
+source $::env(COMMON_DIR)/scan_replace.tcl

@@ -1,0 +1,26 @@
+# Lane partition, functional mode
+
+# Find the common pieces beside this file, or beside the flow's SDC_FILE when the flow reads a copy of it.
+set sdc_dir [file dirname [file normalize [info script]]]
+if {![file exists $sdc_dir/iona_electrical.sdc]} {
+  set sdc_dir [file dirname [file normalize $::env(SDC_FILE)]]
+}
+
+# Core clock
+create_clock -name clk -period 8.47 [get_ports clk]
+
+# Test controls
+# Hold scan_mode low, as in functional use, so that every phase clock is clk.
+set_case_analysis 0 [get_ports scan_mode]
+# Hold scan_en low, as in functional use, so that every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+# Hold every scan_clk low, as in functional use, since the tester drives them in scan mode only.
+set_case_analysis 0 [get_ports {scan_clk[*]}]
+
+source $sdc_dir/iona_electrical.sdc
+source $sdc_dir/iona_lane_ports.sdc
+
+# Core reset
+# The top's reset synchronizer drives rst_n into the lane's retiming register.
+set_input_delay {*}$outside -max 4.2 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
