@@ -34,10 +34,12 @@ bench:
 	signoff run signoff/iona_spmv.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_top
 	signoff run signoff/iona_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_lane
 
-# Constraints and taps before routing
+# Constraints and taps before routing: the lane on its placed database, the top
+# on its synthesized netlist with lane views from that database
 early: lane-place-gp
 	signoff run signoff/iona_lane.toml -j $(JOBS) --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_lane
-	signoff run signoff/iona_spmv.toml -j $(JOBS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
+	$(MAKE) --no-print-directory top-lane-views top-synth
+	signoff run signoff/iona_spmv.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 # What CI runs on every landing
 check: test cases-check bench lane-place-gp lane-check lane-check-bad early

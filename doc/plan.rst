@@ -431,5 +431,52 @@ captured.
 Sizing
 ------
 
-``REQ_QUEUE_DEPTH`` sets the entries of each bank queue. It is planned at 16
-and may be set from 8 to 24 after the first synthesis.
+``REQ_QUEUE_DEPTH`` sets the entries of each bank queue. It takes its default
+from ``BANK_QUEUE_DEPTH`` in ``iona_pkg``, which the top also uses for its
+occupancy counts, and it must be a multiple of four from 8 to 24, because each
+of the queue's four write ways serves a quarter of the entries.
+
+The first synthesis at depth 16 gave the lane 18,978 instances and 4,088
+flops, against the plan's 15,000 and 4,500. The depth is set to 12, the
+smallest depth at which the sustained scatter-add run keeps every scatter bank
+busy every cycle. The bench measured these figures on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Depth
+     - ``test=workload``, cycles for 2,000 scatter beats and the 2,048-result drain
+     - ``test=random_mac``, nonzeros per 1,000 cycles
+   * - 8
+     - 5,087
+     - 3,912
+   * - 12
+     - 4,091
+     - 3,936
+   * - 16
+     - 4,091
+     - 3,936
+
+Depth 8 would come nearest the instance estimate, but its scatter queues run
+dry while the credits travel back to the top, so that the banks idle one cycle
+in five. The throughput target of 3.2 nonzeros per cycle, stated at depth 16,
+is met at depth 12 with the same figure.
+
+Scan chains
+~~~~~~~~~~~
+
+Every chain holds at most 800 flops, and all chains lie within 10% of each
+other. The lane has six chains of 681 or 682 flops (4,088 flops). The top has
+about 5,300 flops, over the plan's 4,000 because of the four eight-entry
+receive FIFOs of the row reduction (1,280 flops) and the per-lane copies of the
+request broadcast, so it has eight chains of about 660 flops. Each chain runs
+phase 4 flops first and phase 0 flops last, so every crossing between phase
+groups shifts the receiving flop at least 8 ns before the sending one.
+
+Phase groups
+~~~~~~~~~~~~
+
+Whole unit instances are assigned to phase groups in ``iona_lane`` and
+``iona_spmv``. The lane's split is 20.7%, 18.0%, 21.0%, 22.0% and 18.3% of its
+flops, and the top's 18%, 21%, 19%, 20% and 21%, each within 5 points of 20%.

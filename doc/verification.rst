@@ -1,0 +1,95 @@
+Verification
+============
+
+The unit is verified at its ports by one self-checking testbench,
+``tb/iona_spmv_tb.sv``, against a bit-exact reference model,
+``model/iona_ref.py``. The model generates every case of the bench into
+``tests/cases/`` with ``tests/gen_cases.py`` (``make cases``), and each case
+file carries the host words, stream beats, register accesses, resets and the
+expected result beats of its run. The bench checks every result beat
+(``res_tdata``, ``res_tkeep``, ``res_tlast``), the registers after each
+segment, the port rules during both resets, and the latency and rate bounds of
+the interface document. The lane partition is tested where it stands, as
+``dut.u_lane0`` to ``dut.u_lane3`` of the same bench.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - 2,000 ``SCATTER`` beats with four different z banks in every beat, then
+       ``DRAIN_Z``; the activity for power
+   * - ``test=random_mac``
+     - ``MAC`` of 8,192 random nonzeros (prints ``random_nz_per_kcycle``),
+       isolated and queued single-slot ``GATHER`` latency and turnaround
+   * - ``test=ops``
+     - every operation directed, result packing, queue ranks, the tag window,
+       partial credits, back-pressure and gaps
+   * - ``test=extents``
+     - row extents against operations, zero and odd rows, extent errors,
+       missing and extra extents, 500 extents while the stream flows, rows of
+       2,044 and 2,045
+   * - ``test=scatter``
+     - forwarding at distances 1 to 6, merges, reserved bit 11, the merge
+       patterns of the design review, ``SCATTER`` then ``DRAIN_Z``,
+       saturation, one-bank rates
+   * - ``test=errors``
+     - every error flag and its recovery
+   * - ``test=registers``
+     - register map, reset values, ``HOLD``, ``STATUS``
+   * - ``test=core_reset``, ``test=hk_reset``, ``test=both_reset``
+     - each reset alone and both together in mid-traffic, at their minimum
+       length, and the first access after each
+   * - ``test=reg_reset``
+     - a core reset in each core cycle of register reads and writes
+   * - ``test=random``
+     - random operations with errors
+
+The concurrent assertions in the RTL run in every bench run. They cover the
+gather round trip (edges 0 to 5 at the top, 6 to 7 in the lane), the scatter
+read-add-write (at most five edges from queue head to the macro's write, one
+term a cycle), the scatter term latency between lane and top, and the queue
+and count bounds.
+
+Coverage and mutants
+--------------------
+
+``signoff`` measures line and branch coverage and draws mutants from the RTL
+as Yosys reads it. The figures below are from ``signoff run --only
+coverage,mutants`` on the commit that added the latency bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Lines, branches
+     - Mutants, all
+     - Mutants, control
+   * - ``iona_spmv``
+     - 100%, 99%
+     - 27 of 30
+     - 20 of 20
+   * - ``iona_lane``
+     - 100%, 99%
+     - 28 of 30
+     - 20 of 20
+
+Each survivor was examined, and none can be shown at the ports.
+
+* The ``sreq_addr`` pin register's hold value stuck at 1 (``iona_lane``): every
+  reader is gated by the valid bit, which is high only in the cycle after a
+  load, so the mutant is equivalent. The tool's proof did not finish.
+* ``~scan_en`` stuck in the memory-enable gate of ``iona_sram_x`` and
+  ``iona_sram_z``: it shows only with ``scan_en`` high during traffic, which no
+  functional test can drive, because every scan flop of the netlist would then
+  shift. The scan shift simulation covers the memory enables in shift.
+* A queue way's valid stuck at 1 in ``iona_bank_queue``: the extra write
+  reaches a live entry only with ten or more requests in a 12-entry queue. The
+  top's occupancy count runs three entries ahead of the queue, because pops
+  take three cycles to return, so a queue never holds more than nine.
