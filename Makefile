@@ -31,8 +31,8 @@ model:
 
 # Testbench with mutants at both levels
 bench:
-	signoff run signoff/iona_spmv.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_top
-	signoff run signoff/iona_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci_lane
+	signoff run signoff/iona_spmv.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
+	signoff run signoff/iona_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
 
 # Constraints and taps before routing: the lane on its placed database, the top
 # on its synthesized netlist with lane views from that database
