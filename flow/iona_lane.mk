@@ -6,7 +6,10 @@ LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/iona_lane/base
 LANE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=6
 LANE_CHECK = CHECK_ODB=$(1) $(LANE_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: lane-synth lane-units lane-floorplan lane-place-gp lane-place lane-timing lane-check lane-check-dp lane-check-bad lane-image lane-clean
+LANE_VIEWS = $(LANE_WORK)/views
+
+.PHONY: lane-synth lane-units lane-floorplan lane-place-gp lane-place lane-cts lane-grt lane-route lane-gds lane-views \
+  lane-modes lane-stage-timing lane-timing lane-check lane-check-dp lane-check-bad lane-image lane-image-routed lane-clean
 
 # Stages
 lane-synth:
@@ -30,6 +33,49 @@ lane-place-gp:
 # Through detailed placement
 lane-place:
 	$(LANE_FLOW) place
+
+# Clock tree and repair, from the placed database
+lane-cts:
+	$(LANE_FLOW) do-cts
+
+# Global route alone, from the clock tree database, to judge congestion
+lane-grt:
+	$(LANE_FLOW) do-grt
+
+# Global and detailed route, antenna repair and fill cells, from the clock tree database
+lane-route:
+	$(LANE_FLOW) do-route
+
+# Final reports with extraction, and the GDS, from the routed database
+lane-gds:
+	$(LANE_FLOW) do-finish
+	$(LANE_FLOW) do-gds
+
+# Abstract, timing views and parasitics per corner, netlist and constraints, from the final database
+lane-views:
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/iona_lane/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/iona_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/iona_lane.v
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VIEWS)/iona_lane.sdc
+	ls -l $(LANE_VIEWS)
+
+# Routed timing in every mode, one corner per session as sign-off reads it
+lane-modes:
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) \
+	      $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/iona_lane/mode_timing.tcl) RUN_LOG_NAME_STEM=routed_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+
+# Slack per corner and latency per phase tree of a later stage, 4_cts by default
+LANE_STAGE ?= 4_cts
+lane-stage-timing:
+	TIMING_ODB=$(LANE_STAGE).odb TIMING_SDC=$(LANE_STAGE).sdc \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_stage_timing.tcl) RUN_LOG_NAME_STEM=$(LANE_STAGE)_timing
 
 # Slow-corner timing and worst paths after detailed placement
 lane-timing:
@@ -55,6 +101,12 @@ lane-image:
 	cd $(LANE_WORK) && \
 	  IMAGE_ODB=$(firstword $(wildcard $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_RESULTS)/3_3_place_gp.odb)) \
 	  IMAGE_PNG=$(LANE_WORK)/iona_lane_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash $(abspath flow/common/save_image.tcl)
+
+# Layout picture of the routed lane
+lane-image-routed:
+	cd $(LANE_WORK) && \
+	  IMAGE_ODB=$(LANE_RESULTS)/6_final.odb IMAGE_PNG=$(LANE_WORK)/iona_lane_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash $(abspath flow/common/save_image.tcl)
 
 lane-clean:

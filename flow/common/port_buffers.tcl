@@ -18,13 +18,15 @@ foreach bterm [$block getBTerms] {
     continue
   }
   # Move the loads behind a new buffer beside the pin
+  # Bus brackets stay out of the new names, which the extracted SPEF would otherwise escape past the timer.
   set net [$bterm getNet]
-  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  set stem [string map {[ _ ] {}} $name]
+  set buffered [odb::dbNet_create $block "${stem}_buffered"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $buffered
   }
-  set buffer [odb::dbInst_create $block $master "input_buffer_$name"]
+  set buffer [odb::dbInst_create $block $master "input_buffer_$stem"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
   set box [$bterm getBBox]

@@ -30,10 +30,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/post_global_place.tcl
 
+# Clock tree
+# Timing repair waits for POST_CTS_TCL, which reads the constraints again against the built tree.
+# The flow unsets SDC_FILE by then, so the hook finds it under LANE_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
+export LANE_SDC = $(SDC_FILE)
+
+# Leaf clusters of eight flops need no sg13g2_buf_16, which the tree builder picks by default
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+# Timing repair
+# Repair setup with some margin, since global routing and extraction still move the clock gate checks.
+export SETUP_SLACK_MARGIN = 0.1
+
 # Stage inputs that the stock flow does not track
 LANE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(LANE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT) $(SYNTH_VIEWS)
 $(LANE_RESULTS)/2_1_floorplan.odb: $(LANE_DIR)/floorplan.py $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
   $(LANE_DIR)/pin_place.tcl $(COMMON_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL) $(LANE_SDC_SOURCES)
-$(LANE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/scan_stitch.tcl \
+$(LANE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/scan_stitch.tcl $(COMMON_DIR)/tie_share.tcl \
   $(COMMON_DIR)/placement_gate.tcl
+$(LANE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl

@@ -17,7 +17,8 @@ MARGIN_Y = 1 * ROW_HEIGHT
 
 # Sizing rule: standard cells and macros over the core on the final layout
 TARGET_UTILIZATION = 0.56
-GROWTH = 0.175
+# The clock tree, repairs and hold buffers added 19% to the scan netlist's cell area on the routed lane.
+GROWTH = 0.20
 
 # Macro row along the south edge, west to east: both x banks over the x request pins,
 # then the scatter bank under the scatter request pins.
@@ -27,6 +28,9 @@ MACRO_ROW = [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
 ]
 MACRO_HALO = 2 * ROW_HEIGHT
+
+# Kit fanout limit, which the shared tie cells follow
+TIE_FANOUT = 8
 
 # Pins keep clear of the corners
 PIN_CORNER_CLEARANCE = 20 * TRACK_PITCH
@@ -49,7 +53,7 @@ def read_lef_sizes(paths):
 
 
 def count_masters(netlist):
-    """Count instances by master, with one tie cell for every pin that a tie drives."""
+    """Count instances by master, with one tie cell for every TIE_FANOUT pins that a tie drives."""
     counts = {}
     tie_nets = {}
     references = {}
@@ -67,9 +71,12 @@ def count_masters(netlist):
                 references[net] = references.get(net, 0) + 1
                 if master and master.startswith("sg13g2_tie") and pin in ("L_HI", "L_LO"):
                     tie_nets[net] = master
-    # The floorplan step gives every tied pin its own tie cell
+    # Tied pins share their cells up to the fanout limit once they are placed
+    tied_pins = {}
     for net, tie in tie_nets.items():
-        counts[tie] += references[net] - 2
+        tied_pins[tie] = tied_pins.get(tie, 0) + references[net] - 1
+    for tie, pins in tied_pins.items():
+        counts[tie] = math.ceil(pins / TIE_FANOUT)
     return counts
 
 

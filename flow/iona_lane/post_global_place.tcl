@@ -1,4 +1,5 @@
 # Lane global placement completion
 source $::env(COMMON_DIR)/port_buffers.tcl
 source $::env(COMMON_DIR)/scan_stitch.tcl
+source $::env(COMMON_DIR)/tie_share.tcl
 source $::env(COMMON_DIR)/placement_gate.tcl
