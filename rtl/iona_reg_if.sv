@@ -196,7 +196,10 @@ module iona_reg_if
   logic [31:0] ops_done;
   logic [31:0] core_read;
   logic [3:0]  error_clear;
-  logic [32:0] dropped_sum;
+  logic [4:0]  dropped_low;
+  logic        dropped_carry;
+  logic        middle_full;
+  logic        upper_full;
 
   // A request still high when the core leaves reset is not new, so it is never served.
   iona_sync #(
@@ -231,7 +234,12 @@ module iona_reg_if
   assign error_clear = (access && hk_to_core_we && hk_to_core_addr == REG_ERROR[4:2])
                      ? hk_to_core_wdata : 4'd0;
 
-  assign dropped_sum = {1'b0, dropped} + {30'd0, dropped_add};
+  // Add to the low four bits only and carry into the upper parts by
+  // increments, so that no path runs through one 32-bit adder.
+  assign dropped_low   = {1'b0, dropped[3:0]} + {2'd0, dropped_add};
+  assign dropped_carry = dropped_low[4];
+  assign middle_full   = dropped[17:4] == 14'h3FFF;
+  assign upper_full    = dropped[31:18] == 14'h3FFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,10 +270,24 @@ module iona_reg_if
       error_flags <= (error_flags & ~error_clear) | error_set;
 
       // Saturate the dropped count
-      dropped <= dropped_sum[32] ? 32'hFFFF_FFFF : dropped_sum[31:0];
+      if (dropped_carry && middle_full && upper_full) begin
+        dropped <= 32'hFFFF_FFFF;
+      end else begin
+        dropped[3:0] <= dropped_low[3:0];
+        if (dropped_carry) begin
+          dropped[17:4] <= dropped[17:4] + 14'd1;
+        end
+        if (dropped_carry && middle_full) begin
+          dropped[31:18] <= dropped[31:18] + 14'd1;
+        end
+      end
 
+      // Count the operations in two halves
       if (op_done) begin
-        ops_done <= ops_done + 32'd1;
+        ops_done[15:0] <= ops_done[15:0] + 16'd1;
+      end
+      if (op_done && ops_done[15:0] == 16'hFFFF) begin
+        ops_done[31:16] <= ops_done[31:16] + 16'd1;
       end
     end
   end

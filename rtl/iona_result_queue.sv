@@ -32,6 +32,7 @@ module iona_result_queue (
   logic        done_last;
   logic [7:0]  read_address;
   logic        read_issue;
+  logic        any_stored;
   logic        read_last;
   logic [31:0] read_data;
 
@@ -53,8 +54,11 @@ module iona_result_queue (
     .read_data     (read_data)
   );
 
-  // Space is taken when a row is popped, ahead of its result
-  assign room      = !reserved[8];
+  // Space is taken when a row is popped, ahead of its result. The counters
+  // take a read one cycle late, from read_pending, so that the read decision
+  // never feeds their adders. Both tests below subtract that pending read.
+  assign room      = reserved < 9'd256 || (reserved == 9'd256 && read_pending);
+  assign any_stored = stored > 9'd1 || (stored == 9'd1 && !read_pending);
   assign last_room = ends_reserved < 3'(ENDS);
   assign read_last = read_pending && ends_held != 3'd0 && end_address[end_read] == read_address;
 
@@ -70,10 +74,10 @@ module iona_result_queue (
       end_read      <= 2'd0;
       ends_held     <= 3'd0;
     end else begin
-      reserved      <= reserved + {8'd0, reserve} - {8'd0, read_issue};
+      reserved      <= reserved + {8'd0, reserve} - {8'd0, read_pending};
       ends_reserved <= ends_reserved + {2'd0, reserve_last} - {2'd0, read_last};
       // A word counts as stored after the edge that writes it
-      stored        <= stored + {8'd0, result_valid} - {8'd0, read_issue};
+      stored        <= stored + {8'd0, result_valid} - {8'd0, read_pending};
       read_pending  <= read_issue;
       if (result_valid) begin
         write_address <= write_address + 8'd1;
@@ -98,7 +102,7 @@ module iona_result_queue (
   end
 
   // ------------------------------------------------------------------
-  // Read side: landing register, two-word buffer, packer
+  // Read side: landing register, word buffer, packer, output stage
 
   logic        landing_valid;
   logic        landing_last;
@@ -110,11 +114,18 @@ module iona_result_queue (
   logic        word_valid;
   logic [31:0] word;
   logic        word_last;
-  logic        output_free;
   logic        consume;
+  logic        beat_ends;
+  logic        emit;
   logic        lower_held;
+  logic [31:0] lower_word;
+  logic [73:0] emit_beat;
+  logic        spare_valid;
+  logic [73:0] spare_beat;
+  logic        output_load;
   logic        keep_upper;
   logic [2:0]  words;
+  logic [2:0]  in_flight;
   logic        park;
   logic        unpark;
 
@@ -140,15 +151,27 @@ module iona_result_queue (
   assign word_valid  = buffered != 2'd0 || landing_valid;
   assign word        = buffered != 2'd0 ? buffer[buffer_head][31:0] : landing;
   assign word_last   = buffered != 2'd0 ? buffer[buffer_head][32] : landing_last;
-  assign output_free = !res_tvalid || res_tready;
-  assign consume     = word_valid && output_free;
+  assign beat_ends   = lower_held || word_last;
+  assign consume     = word_valid && (!beat_ends || !spare_valid);
+  assign emit        = consume && beat_ends;
   assign park        = landing_valid && !(consume && buffered == 2'd0);
   assign unpark      = consume && buffered != 2'd0;
 
   // Three words in flight keep one word a cycle going, and the buffer takes
-  // all three when the stream stops.
-  assign words      = {2'd0, read_pending} + {2'd0, read_done} + {2'd0, landing_valid} + {1'b0, buffered};
-  assign read_issue = stored != 9'd0 && (words - {2'd0, consume}) <= 3'd2;
+  // all three when the stream stops. The words between the read and the
+  // packer are counted in their own register, so that the read decision
+  // waits on no adder.
+  assign read_issue = any_stored && (in_flight <= 3'd2 || (in_flight == 3'd3 && consume));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 3'd0;
+    end else if (read_issue && !consume) begin
+      in_flight <= in_flight + 3'd1;
+    end else if (!read_issue && consume) begin
+      in_flight <= in_flight - 3'd1;
+    end
+  end
 
   // Park the landed word when the packer does not take it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,42 +199,57 @@ module iona_result_queue (
   // Pack two words a beat, lower word first, and close each operation's beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_tvalid <= 1'b0;
-      res_tlast  <= 1'b0;
-      keep_upper <= 1'b0;
       lower_held <= 1'b0;
     end else if (consume) begin
-      if (!lower_held) begin
-        res_tvalid <= word_last;
-        res_tlast  <= word_last;
-        keep_upper <= 1'b0;
-        lower_held <= !word_last;
-      end else begin
-        res_tvalid <= 1'b1;
-        res_tlast  <= word_last;
-        keep_upper <= 1'b1;
-        lower_held <= 1'b0;
-      end
-    end else if (res_tready) begin
-      res_tvalid <= 1'b0;
+      lower_held <= !lower_held && !word_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (consume && !lower_held) begin
-      res_tdata[31:0] <= word;
+      lower_word <= word;
     end
-    if (consume && lower_held) begin
-      res_tdata[63:32] <= word;
+  end
+
+  // The upper half of an odd last word carries no data, so it repeats the word.
+  assign emit_beat = {word_last, lower_held, word, lower_held ? lower_word : word};
+
+  // Hold a finished beat in the spare register while the output waits, so
+  // that res_tready only loads the output register and never reaches the
+  // packer or the queue counters.
+  assign output_load = !res_tvalid || res_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_tvalid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (output_load) begin
+        res_tvalid <= spare_valid || emit;
+      end
+      spare_valid <= !output_load && (spare_valid || emit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit && !spare_valid) begin
+      spare_beat <= emit_beat;
+    end
+    if (output_load && (spare_valid || emit)) begin
+      {res_tlast, keep_upper, res_tdata} <= spare_valid ? spare_beat : emit_beat;
     end
   end
 
   assign res_tkeep = {{4{keep_upper}}, 4'hF};
 
-  // Check the buffer bounds
+  // Check the buffer bounds and the word count
+  assign words = {2'd0, read_pending} + {2'd0, read_done} + {2'd0, landing_valid} + {1'b0, buffered};
+
+  assert property (@(posedge clk) disable iff (!rst_n) in_flight == words)
+    else $error("result word count differs from the words in flight");
   assert property (@(posedge clk) disable iff (!rst_n) !(park && !unpark && buffered == 2'd3))
     else $error("result word buffer overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored == 9'd256))
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored - {8'd0, read_pending} == 9'd256))
     else $error("result queue overflow");
 
 endmodule

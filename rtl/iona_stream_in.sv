@@ -89,6 +89,10 @@ module iona_stream_in
   logic [3:0][11:0] source_index;
   logic [3:0]       source_reserved;
   logic [3:0]       real_slot;
+  logic [2:0]       stream_real;
+  logic [2:0]       stream_next;
+  logic             stream_last;
+  logic [3:0]       stream_slot;
   logic             padding_advance;
   logic             padding_stale;
   logic [2:0]       padding_real;
@@ -102,15 +106,16 @@ module iona_stream_in
   logic                  store;
   logic                  skid_pop;
   logic [1:0]            skid_count;
-  logic                  skid_to_head;
-  logic                  skid_to_second;
-  logic [1:0][3:0][15:0] skid_value;
-  logic [1:0][3:0][11:0] skid_index;
-  logic [1:0][3:0]       skid_reserved;
-  logic [1:0][2:0]       skid_real;
-  logic [1:0][2:0]       skid_next;
-  logic [1:0]            skid_last;
-  logic [1:0]            skid_early;
+  logic [1:0]            skid_head;
+  logic [1:0]            skid_tail;
+  logic [2:0]            skid_unpopped;
+  logic [2:0][3:0][15:0] skid_value;
+  logic [2:0][3:0][11:0] skid_index;
+  logic [2:0][3:0]       skid_reserved;
+  logic [2:0][2:0]       skid_real;
+  logic [2:0][2:0]       skid_next;
+  logic [2:0]            skid_last;
+  logic [2:0]            skid_early;
   logic [2:0]            intake_real;
   logic [23:0]           intake_after;
   logic [2:0]            intake_next;
@@ -127,9 +132,9 @@ module iona_stream_in
   assign intake_after = intake_left - {21'd0, intake_real};
   assign intake_next  = intake_after > 24'd4 ? 3'd4 : intake_after[2:0];
 
-  // Keep the oldest beat in entry 0, so the splitter reads it without a multiplexer
-  assign skid_to_head   = store && (skid_count == 2'd0 || (skid_count == 2'd1 && skid_pop));
-  assign skid_to_second = store && skid_count == 2'd1 && !skid_pop;
+  // Count the skid entries as if none were popped, so that nz_tready never
+  // waits on the splitter. A third entry keeps one beat a cycle going.
+  assign skid_unpopped = {1'b0, skid_count} + {2'd0, store};
 
   // Flag reserved bits, bit 11 too for a scatter
   always_comb begin
@@ -152,51 +157,41 @@ module iona_stream_in
       intake_left <= 24'd0;
       ready       <= 1'b0;
       skid_count  <= 2'd0;
+      skid_head   <= 2'd0;
+      skid_tail   <= 2'd0;
     end else begin
       intake_open <= intake_open_next;
-      ready       <= intake_open_next && skid_count_next != 2'd2;
+      ready       <= intake_open_next && skid_unpopped != 3'd3;
       skid_count  <= skid_count_next;
+      if (store) begin
+        skid_tail <= skid_tail == 2'd2 ? 2'd0 : skid_tail + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_head <= skid_head == 2'd2 ? 2'd0 : skid_head + 2'd1;
+      end
       if (op_start) begin
         intake_left <= op_count;
       end else if (store) begin
         intake_left <= intake_left - {21'd0, intake_real};
       end else if (padding_advance) begin
-        intake_left <= intake_left - {21'd0, source_real};
+        intake_left <= intake_left - {21'd0, stream_real};
       end
     end
   end
 
-  // Skid entries need no reset
+  // Write each beat at the tail, whatever the splitter does. Skid entries
+  // need no reset.
   always_ff @(posedge clk) begin
-    if (skid_to_head) begin
+    if (store) begin
       for (int i = 0; i < 4; i++) begin
-        skid_value[0][i] <= nz_tdata[32*i+16 +: 16];
-        skid_index[0][i] <= nz_tdata[32*i +: 12];
+        skid_value[skid_tail][i] <= nz_tdata[32*i+16 +: 16];
+        skid_index[skid_tail][i] <= nz_tdata[32*i +: 12];
       end
-      skid_reserved[0] <= intake_reserved;
-      skid_real[0]     <= intake_real;
-      skid_next[0]     <= intake_next;
-      skid_last[0]     <= intake_left <= 24'd4;
-      skid_early[0]      <= nz_tlast && intake_left > 24'd4;
-    end else if (skid_pop && skid_count == 2'd2) begin
-      skid_value[0]    <= skid_value[1];
-      skid_index[0]    <= skid_index[1];
-      skid_reserved[0] <= skid_reserved[1];
-      skid_real[0]     <= skid_real[1];
-      skid_next[0]     <= skid_next[1];
-      skid_last[0]     <= skid_last[1];
-      skid_early[0]      <= skid_early[1];
-    end
-    if (skid_to_second) begin
-      for (int i = 0; i < 4; i++) begin
-        skid_value[1][i] <= nz_tdata[32*i+16 +: 16];
-        skid_index[1][i] <= nz_tdata[32*i +: 12];
-      end
-      skid_reserved[1] <= intake_reserved;
-      skid_real[1]     <= intake_real;
-      skid_next[1]     <= intake_next;
-      skid_last[1]     <= intake_left <= 24'd4;
-      skid_early[1]      <= nz_tlast && intake_left > 24'd4;
+      skid_reserved[skid_tail] <= intake_reserved;
+      skid_real[skid_tail]     <= intake_real;
+      skid_next[skid_tail]     <= intake_next;
+      skid_last[skid_tail]     <= intake_left <= 24'd4;
+      skid_early[skid_tail]    <= nz_tlast && intake_left > 24'd4;
     end
   end
 
@@ -229,19 +224,27 @@ module iona_stream_in
       source_padding = 1'b1;
     end else begin
       source_valid    = skid_count != 2'd0;
-      source_real     = skid_real[0];
-      source_next     = skid_next[0];
-      source_last     = skid_last[0];
-      source_early      = skid_early[0];
-      source_value    = skid_value[0];
-      source_index    = skid_index[0];
-      source_reserved = skid_reserved[0];
+      source_real     = skid_real[skid_head];
+      source_next     = skid_next[skid_head];
+      source_last     = skid_last[skid_head];
+      source_early    = skid_early[skid_head];
+      source_value    = skid_value[skid_head];
+      source_index    = skid_index[skid_head];
+      source_reserved = skid_reserved[skid_head];
     end
   end
 
+  // Give the row splitter the stream's counts without the drain. Rows never
+  // run in drain mode, and this keeps drain_mode and drain_index out of the
+  // splitter's long paths.
+  assign stream_real = padding ? padding_real : skid_real[skid_head];
+  assign stream_next = padding ? padding_next : skid_next[skid_head];
+  assign stream_last = padding ? padding_last : skid_last[skid_head];
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      real_slot[s] = 3'(s) < source_real;
+      real_slot[s]   = 3'(s) < source_real;
+      stream_slot[s] = 3'(s) < stream_real;
     end
   end
 
@@ -303,12 +306,12 @@ module iona_stream_in
   logic [ROWS-1:0][11:0] row_full;
   logic                  excess;
 
-  assign limit = source_last ? 2'(source_real - 3'd1) : 2'd3;
+  assign limit = stream_last ? 2'(stream_real - 3'd1) : 2'd3;
   assign base  = {4'd0, position} + {2'd0, open_length};
 
   // Last slot of the operation counted from slot 0 of this beat, capped at 7.
   // A row that the operation's end cuts in the next beat ends its lanes here.
-  assign operation_end = source_last ? {4'd0, limit} : 6'd3 + {3'd0, source_next};
+  assign operation_end = stream_last ? {4'd0, limit} : 6'd3 + {3'd0, stream_next};
 
   // Add up the extents' lengths, capped at 8 each
   assign ahead_sum[0] = {2'd0, ahead_length[0]};
@@ -347,7 +350,7 @@ module iona_stream_in
         row_weight[k] = ahead_weight[k-1];
         row_full[k]   = ahead_count[k-1];
       end
-      if (started[k] && source_last && row_last[k] > {4'd0, limit}) begin
+      if (started[k] && stream_last && row_last[k] > {4'd0, limit}) begin
         row_cut_end[k] = {4'd0, limit};
         excess         = 1'b1;
       end else begin
@@ -374,7 +377,7 @@ module iona_stream_in
           slot_row[s] = 3'(k);
         end
       end
-      uncovered_real[s] = 2'(s) >= position && real_slot[s] && !covered[s];
+      uncovered_real[s] = 2'(s) >= position && stream_slot[s] && !covered[s];
     end
   end
 
@@ -402,9 +405,9 @@ module iona_stream_in
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       if (rows_mode) begin
-        step_live[s]    = real_slot[s] && covered[s] && !source_reserved[s]
+        step_live[s]    = stream_slot[s] && covered[s] && !source_reserved[s]
                        && !row_error[slot_row[s]] && !source_padding;
-        step_row_end[s] = mac_mode && real_slot[s] && covered[s]
+        step_row_end[s] = mac_mode && stream_slot[s] && covered[s]
                        && (row_cut_end[slot_row[s]] <= 6'(s + 3) || operation_end <= 6'(s + 3));
         step_weight[s]  = row_weight[slot_row[s]];
       end else begin
@@ -709,7 +712,7 @@ module iona_stream_in
   end
 
   // Check the intake and the extents taken
-  assert property (@(posedge clk) disable iff (!rst_n) !(store && skid_count == 2'd2))
+  assert property (@(posedge clk) disable iff (!rst_n) !(store && skid_count == 2'd3))
     else $error("nonzero skid overflow");
   assert property (@(posedge clk) disable iff (!rst_n) {13'd0, ahead_pop} <= rows_left)
     else $error("more extents taken than the operation has rows");
