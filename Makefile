@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all check test cases cases-check model bench early signoff views clean
+.PHONY: all check test cases cases-check model xprop xprop-bad bench early signoff views clean
 
 all: check
 
@@ -29,6 +29,16 @@ cases-check:
 model:
 	bash model/run_models.sh
 
+# Four-state reset check, and the same with the resets left out, which must fail
+xprop:
+	bash scripts/run_xprop.sh
+
+xprop-bad:
+	if bash scripts/run_xprop.sh +skip_reset > build/xprop_bad.log 2>&1; then \
+	  echo "xprop-bad: the check passed without a reset"; exit 1; fi
+	tail -2 build/xprop_bad.log
+	echo "xprop-bad: the check failed without a reset, as it must"
+
 # Testbench with mutants at both levels
 bench:
 	signoff run signoff/iona_spmv.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
@@ -42,7 +52,7 @@ early: lane-place-gp
 	signoff run signoff/iona_spmv.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 # What CI runs on every landing
-check: test cases-check bench lane-place-gp lane-check lane-check-bad early
+check: test cases-check xprop xprop-bad bench lane-place-gp lane-check lane-check-bad early
 
 clean:
 	rm -rf build/*
