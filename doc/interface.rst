@@ -413,7 +413,8 @@ already queued and with ``nz_tvalid`` high whenever a beat is due. Cycles are
 ``clk`` cycles, counted from the edge of one transfer to the edge of the
 other. A rate counts the beats or nonzeros of one operation over the cycles
 from its first beat to its last beat, or to its last result beat where the
-table says so.
+table says so. A result rate counts the 32-bit results of one operation over
+the cycles from its first result beat to its last.
 
 .. list-table::
    :header-rows: 1
@@ -441,15 +442,25 @@ table says so.
      - 8,192 nonzeros with indices drawn uniformly from 0 to 4,095 and row
        counts from 1 to 32, to the last result beat
      - at least 3.2 nonzeros per cycle
+   * - ``DRAIN_Z`` result rate
+     - The 2,048 results of one ``DRAIN_Z``
+     - at least 0.8 results per cycle
+   * - ``GATHER`` result rate
+     - A ``GATHER`` of 2,048 slots with indices drawn uniformly from 0 to 4,095
+     - at least 0.8 results per cycle
 
 The unit as built, with bank queues of 12 entries, takes 23 cycles for the
-latency and 18 for the turnaround, and runs at 1.0, 0.29 and 3.9 of the rates
-in table order. The latency,
-turnaround and first ``SCATTER`` bound keep about 25% of margin over those
-figures. The ``MAC`` bound is the throughput target of the unit. A z bank
-takes one term per cycle, so three terms a beat in one bank allow at most 0.33
-beats per cycle. The bank queue space limits the unit to 0.29, and one entry
-less would cost about 12%, so that bound keeps only 10% of margin.
+latency and 18 for the turnaround. It runs at 1.0 and 0.29 beats per cycle in
+the two ``SCATTER`` cases and at 3.9 nonzeros per cycle in the ``MAC`` case.
+``DRAIN_Z`` and ``GATHER`` both give 2,048 results in 2,047 cycles. That is
+the peak of one result per cycle, which the row reduction and the result queue
+set, so a beat of two results leaves every other cycle. The latency,
+turnaround, first ``SCATTER`` bound and both result rates keep about 25% of
+margin over those figures. The ``MAC`` bound is the throughput target of the
+unit. A z bank takes one term per cycle, so three terms a beat in one bank
+allow at most 0.33 beats per cycle. The bank queue space limits the unit to
+0.29, and one entry less would cost about 12%, so that bound keeps only 10% of
+margin.
 
 Registers
 ---------

@@ -31,9 +31,10 @@ module iona_spmv_tb;
   localparam logic [7:0] COMMAND_BOUND      = 8'h22;
 
   // figures and timing measurements
-  localparam logic [7:0] FIGURE_WORKLOAD   = 8'd0;
-  localparam logic [7:0] FIGURE_RANDOM_MAC = 8'd1;
-  localparam logic [7:0] FIGURE_BEAT_RATE  = 8'd2;
+  localparam logic [7:0] FIGURE_WORKLOAD    = 8'd0;
+  localparam logic [7:0] FIGURE_RANDOM_MAC  = 8'd1;
+  localparam logic [7:0] FIGURE_BEAT_RATE   = 8'd2;
+  localparam logic [7:0] FIGURE_RESULT_RATE = 8'd3;
   localparam int TIMING_OFF        = 0;
   localparam int TIMING_LATENCY    = 1;
   localparam int TIMING_TURNAROUND = 2;
@@ -170,6 +171,8 @@ module iona_spmv_tb;
   realtime last_beat_time = 0.0;
   longint  measured_beats = 0;
   longint  last_beat_cycle = -1;
+  longint  first_result_cycle = -1;
+  longint  measured_words = 0;
 
   // latency and turnaround samples
   int     timing_kind = TIMING_OFF;
@@ -344,7 +347,11 @@ module iona_spmv_tb;
       result_transfers = result_transfers + 1;
       last_progress = cycle;
       if (measure_armed) begin
+        if (first_result_cycle < 0) begin
+          first_result_cycle = cycle;
+        end
         last_result_cycle = cycle;
+        measured_words = measured_words + (res_tkeep[4] ? 2 : 1);
       end
       if (timing_kind == TIMING_LATENCY && timing_beat_cycle >= 0) begin
         take_sample(cycle - timing_beat_cycle);
@@ -764,6 +771,8 @@ module iona_spmv_tb;
             last_beat_cycle = -1;
             last_result_cycle = -1;
             measured_beats = 0;
+            first_result_cycle = -1;
+            measured_words = 0;
           end
           segment_hosts   = host_transfers;
           segment_beats   = beat_transfers;
@@ -819,7 +828,18 @@ module iona_spmv_tb;
           reset_off(command[128], command[129]);
         end
         COMMAND_FIGURE: begin
-          if (command[135:128] == FIGURE_BEAT_RATE) begin
+          if (command[135:128] == FIGURE_RESULT_RATE) begin
+            if (measured_words < 2) begin
+              fail("no result words were measured for the result rate");
+            end else begin
+              rate = (measured_words * 1000) / (last_result_cycle - first_result_cycle + 1);
+              $display("[%0d] %0d results in %0d cycles, %0d results per 1000 cycles, bound %0d", cycle, measured_words,
+                       last_result_cycle - first_result_cycle + 1, rate, command[95:64]);
+              if (rate < longint'(command[95:64])) begin
+                fail($sformatf("%0d results per 1000 cycles, below the bound of %0d", rate, command[95:64]));
+              end
+            end
+          end else if (command[135:128] == FIGURE_BEAT_RATE) begin
             if (measured_beats < 2) begin
               fail("no beats were measured for the beat rate");
             end else begin
@@ -850,7 +870,10 @@ module iona_spmv_tb;
               fail($sformatf("%0d beats per 1000 cycles, below the bound of %0d", rate, command[95:64]));
             end
           end
-          measure_armed = 1'b0;
+          // Keep measuring when another figure of the same segment follows
+          if (!command[136]) begin
+            measure_armed = 1'b0;
+          end
         end
         COMMAND_TIMING: begin
           @(negedge clk);

@@ -48,6 +48,7 @@ BOUND = 0x22
 FIGURE_WORKLOAD = 0
 FIGURE_RANDOM_MAC = 1
 FIGURE_BEAT_RATE = 2
+FIGURE_RESULT_RATE = 3
 
 TIMING_OFF = 0
 TIMING_LATENCY = 1
@@ -61,6 +62,8 @@ GATHER_TURNAROUND = 22
 RANDOM_NZ_PER_KCYCLE = 3200
 SCATTER_BEATS_PER_KCYCLE = 800
 HOT_BANK_BEATS_PER_KCYCLE = 260
+RESULTS_PER_KCYCLE = 800
+GATHER_RATE_SLOTS = 2048
 
 # Repeat each timed pattern often enough that a stall of up to 64 cycles cannot hide between samples
 TIMING_REPEATS = 24
@@ -210,8 +213,8 @@ class Case:
     def quiet(self, cycles):
         self.command(QUIET, cycles)
 
-    def figure(self, which, nonzeros=0, minimum=0):
-        self.command(FIGURE, nonzeros | (minimum << 64), which)
+    def figure(self, which, nonzeros=0, minimum=0, more=False):
+        self.command(FIGURE, nonzeros | (minimum << 64), which | (0x100 if more else 0))
 
     def timing(self, kind):
         self.command(TIMING, kind)
@@ -402,6 +405,7 @@ def workload():
         total += count
     rows = [(case.random_value(), row) for row in rows_of(slots, counts)]
     case.segment(join(scatter_op(rows), drain_op()), measure=True)
+    case.figure(FIGURE_RESULT_RATE, minimum=RESULTS_PER_KCYCLE, more=True)
     case.figure(FIGURE_WORKLOAD, minimum=SCATTER_BEATS_PER_KCYCLE)
     case.end()
     return case
@@ -437,6 +441,10 @@ def random_mac():
     case.command(WAIT_DONE, 2000)
     case.bound(TIMING_TURNAROUND, GATHER_TURNAROUND, TIMING_REPEATS)
     case.check()
+
+    case.note("GATHER of 2048 random indices, first result to last")
+    case.segment(gather_op([case.rng.randrange(X_ENTRIES) for _ in range(GATHER_RATE_SLOTS)]), measure=True)
+    case.figure(FIGURE_RESULT_RATE, minimum=RESULTS_PER_KCYCLE)
     case.end()
     return case
 
@@ -525,6 +533,23 @@ def ops():
     case.wait_clk(1200)
     case.mode()
     case.check()
+
+    # Runs of five operations of 16 results shift the queue's end records by one place each time, and an end
+    # written 16 words after another always differs from it in address bit 4.
+    case.note("results of four operations queued behind res_tready low")
+    for lengths in [[16] * 5] * 4 + [[17, 2, 31, 16, 5, 48, 1, 33, 16], [3, 16, 7, 20, 16, 1, 9, 64, 2]]:
+        operations = []
+        for number, length in enumerate(lengths):
+            if number % 3 == 2:
+                operations.append(mac_op(case.random_rows(length, 0, 5)))
+            else:
+                operations.append(gather_op([rng.randrange(X_ENTRIES) for _ in range(length)]))
+        case.mode(ready=0)
+        counts, _ = case.emit(*join(*operations))
+        case.release(*counts)
+        case.wait_clk(300)
+        case.mode()
+        case.check()
 
     case.note("random result back-pressure with host and stream gaps")
     for ready, gap in ((50, 30), (15, 60), (85, 10)):

@@ -1,0 +1,55 @@
+Implementation runs
+===================
+
+Each row is one run of the flow on committed sources. Slack is at the slow
+corner for setup and at the fast corner for hold, in ns, with 5% OCV and 250 ps
+of setup uncertainty. Area is the standard-cell area, or the utilization where
+that is what the run reported. A record of each run that decided something
+follows the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 9 9 9 10 8 27
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - lane, depth 16
+     - detailed placement
+     - +0.969
+     - 0
+     - -0.21 (not repaired)
+     - 0 (trial)
+     - not run
+     - 416,601 um2 (synthesis), 52.7% placed
+   * - top, first
+     - global route
+     - -0.58
+     - -4.28
+     - met after the tree
+     - 0
+     - not run
+     - 172,000 um2 (synthesis)
+   * - lane, depth 12
+     - routed, GDS
+     - +0.553
+     - 0
+     - -0.085
+     - 0
+     - 0
+     - 433,489 um2, 55.7%
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   lane_place_q16
+   top_place_first
+   lane_route_first
