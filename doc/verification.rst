@@ -23,13 +23,15 @@ Bench runs
      - Contents
    * - ``test=workload``
      - 2,000 ``SCATTER`` beats with four different z banks in every beat, then
-       ``DRAIN_Z``; the activity for power
+       ``DRAIN_Z``; the activity for power, and the drain's result rate
    * - ``test=random_mac``
      - ``MAC`` of 8,192 random nonzeros (prints ``random_nz_per_kcycle``),
-       isolated and queued single-slot ``GATHER`` latency and turnaround
+       isolated and queued single-slot ``GATHER`` latency and turnaround, and
+       the result rate of a 2,048-slot ``GATHER``
    * - ``test=ops``
      - every operation directed, result packing, queue ranks, the tag window,
-       partial credits, back-pressure and gaps
+       partial credits, back-pressure and gaps, and rounds of operations whose
+       results wait behind ``res_tready``
    * - ``test=extents``
      - row extents against operations, zero and odd rows, extent errors,
        missing and extra extents, 500 extents while the stream flows, rows of
@@ -61,7 +63,7 @@ Coverage and mutants
 
 ``signoff`` measures line and branch coverage and draws mutants from the RTL
 as Yosys reads it. The figures below are from ``signoff run --only
-coverage,mutants`` on the commit that added the latency bounds.
+coverage,mutants`` on the commit that added the result-rate bound.
 
 .. list-table::
    :header-rows: 1
@@ -72,11 +74,11 @@ coverage,mutants`` on the commit that added the latency bounds.
      - Mutants, all
      - Mutants, control
    * - ``iona_spmv``
-     - 100%, 99%
+     - 99.6%, 98.8%
      - 27 of 30
      - 20 of 20
    * - ``iona_lane``
-     - 100%, 99%
+     - 100%, 99.4%
      - 28 of 30
      - 20 of 20
 
