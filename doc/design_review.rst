@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. Every fault
 below was shown with a failing case. The table gives the fix and the test or
-run that covers it. Rows 14 to 17 come from a second reading of the plan, and
-the rows after them from the protocol models.
+run that covers it. Rows 14 to 17 come from a second reading of the plan. The
+protocol models found no further fault, and the decisions that they forced are
+listed in the models document.
 
 .. list-table::
    :header-rows: 1

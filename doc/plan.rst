@@ -467,10 +467,11 @@ Scan chains
 ~~~~~~~~~~~
 
 Every chain holds at most 800 flops, and all chains lie within 10% of each
-other. The lane has six chains of 681 or 682 flops (4,088 flops). The top has
-about 5,300 flops, over the plan's 4,000 because of the four eight-entry
-receive FIFOs of the row reduction (1,280 flops) and the per-lane copies of the
-request broadcast, so it has eight chains of about 660 flops. Each chain runs
+other. At depth 12 the lane has six chains of 626 or 627 flops (3,761 flops).
+The top has about 5,480 flops, over the plan's 4,000 because of the four
+eight-entry receive FIFOs of the row reduction (1,280 flops) and the per-lane
+copies of the request broadcast, so it has eight chains of about 685 flops,
+within 10% of the lane's. Each chain runs
 phase 4 flops first and phase 0 flops last, so every crossing between phase
 groups shifts the receiving flop at least 8 ns before the sending one.
 
@@ -480,3 +481,72 @@ Phase groups
 Whole unit instances are assigned to phase groups in ``iona_lane`` and
 ``iona_spmv``. The lane's split is 20.7%, 18.0%, 21.0%, 22.0% and 18.3% of its
 flops, and the top's 18%, 21%, 19%, 20% and 21%, each within 5 points of 20%.
+
+Floorplan
+---------
+
+Lane partition
+~~~~~~~~~~~~~~
+
+The lane is 1,209.60 by 1,016.82 um, 2,520 pitches of 0.48 um by 269 rows of
+3.78 um, with a core of 1,200.00 by 1,009.26 um. It is sized from the scan
+netlist at depth 12: 416,000 um2 of standard cells with 20% growth for the
+clock tree and repair (19% was measured from the scan netlist to the routed
+lane), plus 241,269 um2 of SRAM, at 56%. The routed lane measured 55.7%.
+
+The three SRAMs stand in a row along the south edge, turned MX so that their
+pins face north: x bank 0 at x = 4.80 um, x bank 1 at 262.08 um and the scatter
+bank at 518.88 um, 20 um apart. Rows are cut within 10.56 um beside each macro
+and 7.56 um above it. The 633 ports are on the north edge, alternating Metal2
+and Metal4, grouped west to east as x requests, x returns, return broadcast,
+slot stream, clock, reset and scan, partial sums and terms, and scatter
+requests.
+
+The supply pins are TopMetal1 straps 4 um wide running north and south, VDD at
+37.8 um plus multiples of 75.6 um and VSS at multiples of 75.6 um, symmetric
+about the centre line at x = 604.8 um, so that a mirrored copy lands on the
+same top grid. Metal5 straps 2 um wide at a 16 um pitch cross the SRAMs and
+join their Metal4 supply pins.
+
+Top level
+~~~~~~~~~
+
+The die is 4,979.52 by 1,576.26 um. The four lane copies sit at y = 30.24 um
+and x = 40.32, 1,270.08, 2,499.84 and 3,729.60 um, in orientations R0, MY, R0
+and MY, with channels of 20.16 um (42 pitches), so that every copy's pins land
+on the top's tracks. The top's logic fills a strip of 132 rows (499 um) north
+of them. In global routing of the first top run, 1,059 nets crossed the
+busiest cut of the strip and used 64% of its Metal3 and Metal5 tracks, so the
+strip is not made shorter. The row-extent SRAM stands at the west end of the
+strip and the result SRAM at the east end, both with pins facing south.
+
+TopMetal2 straps 4 um wide run over the lanes' TopMetal1 straps across the
+whole die with via arrays, and end in TopMetal2 rails 10 um wide and 6 um apart
+along the north and south edges. Each rail has three taps on each of those
+edges.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+With 5% derate and 250 ps of uncertainty, a cycle leaves 8.22 ns at the slow
+corner. An x bank read takes 6.25 ns and a scatter bank read 6.56 ns, 6.56 and
+6.89 ns after derate, which leaves 1.3 to 1.7 ns for the data register's setup
+and the clock skew, so every SRAM output goes straight into a register beside
+the macro.
+
+Every crossing between the levels runs from a register in one level to a
+register at the pin of the other. The lane's inputs and registered outputs get
+4.2 ns outside the lane, which leaves the lane 4.02 ns. The x bank read data
+leaves the data register beside its macro and crosses about 1 mm of the lane,
+so it gets 5.22 ns inside the lane and 3.0 ns at the top, where the return
+broadcast register sits above the lane.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 24 mV limit is shared: 7.5 mV to the
+lane and 16.5 mV to the top. Static drop is linear in current, so the
+functional case at 1.25 times the sustained scatter-add power is checked at
+that run's own power against 1/1.25 of each share, 0.5% of 1.2 V for the lane
+and 1.1% for the top. The shift case is checked at the random-fill shift run's
+own power against the full shares, 0.625% and 1.375%.

@@ -5,20 +5,35 @@ TOP_CONFIG = $(abspath flow/iona_spmv/config.mk)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/base
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-report top-route-global top-tm2-check top-tm2-check-bad \
-  top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-report top-cts top-route-global top-route top-gds \
+  top-image top-gate top-gate-bad top-tm2-check top-tm2-check-bad top-clean
 
-# Lane abstract and Liberty views, one corner per session, from the lane's latest database
+# Lane abstract and Liberty views
+# Take the routed lane's views once its flow has written all of them. Until then write them here, one corner
+# per session, from a copy of the lane's latest database, since the lane's own run can replace that file at any time.
 TOP_LANE_CONFIG = $(abspath flow/iona_lane/config.mk)
 TOP_LANE_RESULTS = $(abspath build/flow/iona_lane/results/ihp-sg13g2/iona_lane/base)
+TOP_LANE_ROUTED = $(abspath build/flow/iona_lane/views)
+TOP_LANE_VIEW_FILES = iona_lane.lef iona_lane.gds iona_lane_slow.lib iona_lane_fast.lib iona_lane_typ.lib
 TOP_LANE_DB ?= $(firstword $(wildcard $(addprefix $(TOP_LANE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb \
   3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
 top-lane-views:
-	for corner in slow fast typ; do \
-	  LANE_DB=$(TOP_LANE_DB) LANE_CORNER=$$corner LANE_VIEWS=$(TOP_WORK)/lane_views \
-	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_LANE_CONFIG) WORK_HOME=$(TOP_WORK)/lane_views_run NUM_CORES=4 \
-	    run RUN_SCRIPT=$(abspath flow/iona_spmv/lane_views.tcl) RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
-	done
+	mkdir -p $(TOP_WORK)/lane_views $(TOP_WORK)/lane_db
+	if [ "$(words $(wildcard $(addprefix $(TOP_LANE_ROUTED)/,$(TOP_LANE_VIEW_FILES))))" = "$(words $(TOP_LANE_VIEW_FILES))" ]; then \
+	  echo "top-lane-views: copying the routed lane's views from $(TOP_LANE_ROUTED)"; \
+	  for file in $(TOP_LANE_VIEW_FILES); do cp $(TOP_LANE_ROUTED)/$$file $(TOP_WORK)/lane_views/ || exit 1; done; \
+	else \
+	  if [ -z "$(TOP_LANE_DB)" ]; then echo "top-lane-views: the lane has no database yet"; exit 1; fi; \
+	  echo "top-lane-views: writing views from $(TOP_LANE_DB)"; \
+	  rm -f $(TOP_WORK)/lane_views/iona_lane.gds; \
+	  cp $(TOP_LANE_DB) $(TOP_WORK)/lane_db/iona_lane_source.odb || exit 1; \
+	  for corner in slow fast typ; do \
+	    LANE_DB=$(TOP_WORK)/lane_db/iona_lane_source.odb LANE_CORNER=$$corner LANE_VIEWS=$(TOP_WORK)/lane_views \
+	      $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_LANE_CONFIG) WORK_HOME=$(TOP_WORK)/lane_views_run \
+	      NUM_CORES=4 run RUN_SCRIPT=$(abspath flow/iona_spmv/lane_views.tcl) RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
+	  done; \
+	fi
+	ls -l $(TOP_WORK)/lane_views
 
 # Stages
 top-synth:
@@ -37,9 +52,44 @@ top-report:
 	python3 flow/iona_spmv/strip_crossings.py $(TOP_WORK)/reports/ihp-sg13g2/iona_spmv/base/guides_3_place.txt \
 	  --floorplan $(TOP_WORK)/floorplan/floorplan.mk
 
-# Clock tree and global route
+# Clock tree and timing repair, from the placed database
+top-cts:
+	$(TOP_FLOW) do-cts
+
+# Global route with antenna diodes at the partitions' edges, from the clock tree database
 top-route-global:
-	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-grt
+
+# Detailed route, antenna repair and fill cells, from the global route database
+top-route:
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final reports with extraction, and the GDS merged with the lane's, from the routed database
+top-gds:
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+
+# Layout picture of the latest placed or routed top
+top-image:
+	cd $(TOP_WORK) && \
+	  IMAGE_ODB=$(firstword $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb))) \
+	  IMAGE_PNG=$(TOP_WORK)/iona_spmv.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash $(abspath flow/common/save_image.tcl)
+
+# Placement gate on the saved global placement, and on a spoiled copy, which must fail on every spoil
+top-gate:
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/iona_spmv/gate_check.tcl) RUN_LOG_NAME_STEM=gate_check
+
+top-gate-bad:
+	GATE_SPOIL=$(abspath scripts/spoil_placement_gate.tcl) $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/iona_spmv/gate_check.tcl) \
+	  RUN_LOG_NAME_STEM=gate_check_bad > $(TOP_WORK)/gate_check_bad.log 2>&1; \
+	status=$$?; \
+	grep "^Gate" $(TOP_WORK)/gate_check_bad.log; \
+	if [ $$status -eq 0 ]; then echo "top-gate-bad: the gate passed a spoiled layout"; exit 1; fi; \
+	for fault in "unconstrained endpoints\. [0-9]* left" "off the manufacturing grid" "is unconnected"; do \
+	  grep -q "^Gate: .*$$fault" $(TOP_WORK)/gate_check_bad.log || { echo "top-gate-bad: the gate missed: $$fault"; exit 1; }; \
+	done; \
+	echo "top-gate-bad: the gate failed the spoiled layout on every spoil, as it must"
 
 # TopMetal2 spacing on the latest database with a grid, and on a spoiled copy, which must fail
 TOP_GRID_DB = $(firstword $(wildcard $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/2_floorplan.odb))

@@ -18,6 +18,15 @@ export SLOW_LIB_FILES += $(LANE_VIEWS)/iona_lane_slow.lib
 export FAST_LIB_FILES += $(LANE_VIEWS)/iona_lane_fast.lib
 export TYP_LIB_FILES += $(LANE_VIEWS)/iona_lane_typ.lib
 
+# Merge the lane's layout into the top's GDS once its routed views bring one. Until then the partitions stay
+# empty in the GDS, and the merge says so instead of stopping.
+ifneq ($(wildcard $(LANE_VIEWS)/iona_lane.gds),)
+  export ADDITIONAL_GDS += $(LANE_VIEWS)/iona_lane.gds
+else
+  # The platform sets its own list for the SRAMs' bit-cell kits later, so this one repeats it.
+  override export GDS_ALLOW_EMPTY = iona_lane|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+endif
+
 # Synthesis
 # iona_lane comes from its Liberty view as a black box, so none of the lane's own units is read.
 TOP_UNITS = iona_spmv iona_host_if iona_extent_queue iona_stream_in iona_conflict iona_request_xbar \
@@ -25,6 +34,7 @@ TOP_UNITS = iona_spmv iona_host_if iona_extent_queue iona_stream_in iona_conflic
   iona_reset_sync iona_reset_retime iona_hk_reset_sync iona_hk_core_reset iona_clock_combine
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/iona_pkg.sv $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SDC_FILE = $(TOP_DIR)/iona_spmv.sdc
+export TOP_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8470
 
 # Floorplan
@@ -50,13 +60,22 @@ export POST_PDN_TCL = $(TOP_DIR)/rails.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
-# Clock tree and routing
+# Clock tree
+# Timing repair waits for POST_CTS_TCL, which reads the constraints again against the built tree.
+# The flow unsets SDC_FILE by then, so the hook finds it under TOP_SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+
+# Timing repair
+# Repair setup with some margin after the tree, since global routing costs the strip's long nets more.
+export SETUP_SLACK_MARGIN = 0.1
+
+# Routing
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antenna_cells.tcl
 
 # Stage inputs that the stock flow does not track
 TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -66,5 +85,7 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_DIR)/floorplan.py $(FLOORPLAN_DIR)/floor
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
-$(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(COMMON_DIR)/scan_stitch.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TOP_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl \
+  $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/tie_share.tcl $(TOP_DIR)/placement_gate.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(TOP_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl

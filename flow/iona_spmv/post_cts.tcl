@@ -1,10 +1,25 @@
-# Port budgets after the clock tree
+# Top timing repair after the clock tree
 
 # Read the constraints again, so that the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/flow/sdc/iona_spmv_func.sdc
+source $::env(TOP_SDC)
 estimate_parasitics -placement
+source $::env(COMMON_DIR)/report_clock_tree.tcl
 
-# Repair against the new budgets
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+# Route the tree at the default width and spacing
+# The tree builder's double-spacing rule on its trunk nets left shorts beside sink pins in the lane.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match {CTS_NDR*} [$rule getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Repair setup with margin for global routing, then hold at both corners
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
