@@ -44,6 +44,15 @@ follows the table.
      - 0
      - 433,489 um2, 55.7%
 
+   * - top, routed
+     - routed, GDS
+     - +0.17
+     - 0
+     - -0.20
+     - 0
+     - 0
+     - 32,455 cells, 76% (global route)
+
 Records
 -------
 
@@ -53,3 +62,4 @@ Records
    lane_place_q16
    top_place_first
    lane_route_first
+   top_route_first
