@@ -65,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement, with each scan_out gated by scan_mode"
+
+# Reset in the test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in scan mode the reset retiming register is bypassed, so rst_n reaches the clear pins directly; the tester holds rst_n steady while it pulses the clocks"
