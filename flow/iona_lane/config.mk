@@ -43,6 +43,9 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # Timing repair
 # Repair setup with some margin, since global routing and extraction still move the clock gate checks.
 export SETUP_SLACK_MARGIN = 0.1
+# Repair hold with the same margin, because routed parasitics took up to 0.1 ns from the SRAM input and
+# scan input hold checks that the clock tree stage had closed at 0.03.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Stage inputs that the stock flow does not track
 LANE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -51,4 +54,4 @@ $(LANE_RESULTS)/2_1_floorplan.odb: $(LANE_DIR)/floorplan.py $(PRE_FLOORPLAN_TCL)
   $(LANE_DIR)/pin_place.tcl $(COMMON_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL) $(LANE_SDC_SOURCES)
 $(LANE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/scan_stitch.tcl $(COMMON_DIR)/tie_share.tcl \
   $(COMMON_DIR)/placement_gate.tcl
-$(LANE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl
+$(LANE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl

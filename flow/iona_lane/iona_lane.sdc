@@ -13,3 +13,18 @@ set_multicycle_path -setup 3 -from [get_ports scan_en]
 # Move its hold check back to the launch edge, for the same tester rule.
 set_multicycle_path -hold 2 -from [get_ports scan_en]
 
+# Scan mode
+# Leave scan_mode free as well, so that the flow times rst_n through the scan bypass of the reset retiming
+# register to every clear pin. Against clk, with the functional input delay of 4.2 ns, uncertainty and derates,
+# that recovery check read 0.5 ns stricter than the 4.2 ns bound of capture mode on the same path, and hold
+# repair keeps its delay cells off the shared rst_n net.
+unset_case_analysis [get_ports scan_mode]
+set_input_delay -clock clk 0.0 [get_ports scan_mode]
+# Drop the paths that start at scan_mode itself, because every mode holds it constant.
+set_false_path -from [get_ports scan_mode]
+
+# Scan inputs
+# Restore the hold check of each chain's first flop, which shift mode makes against the mean arrival of its
+# phase clock. The port constraints drop it for functional timing, so the flow would never repair it.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]

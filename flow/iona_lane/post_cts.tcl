@@ -15,6 +15,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+source $::env(COMMON_DIR)/clock_fanout.tcl
+
 # Repair setup, then hold at both corners
 repair_timing_helper
 detailed_placement
