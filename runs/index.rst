@@ -44,6 +44,14 @@ follows the table.
      - 0
      - 433,489 um2, 55.7%
 
+   * - lane, sign-off
+     - routed, GDS, signoff
+     - +0.859
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 435,924 um2, 55.9%
    * - top, routed
      - routed, GDS
      - +0.17
@@ -63,3 +71,4 @@ Records
    top_place_first
    lane_route_first
    top_route_first
+   lane_signoff_first
