@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all check test cases cases-check model xprop xprop-bad bench early signoff views clean
+.PHONY: all check test cases cases-check model xprop xprop-bad bench early clean
 
 all: check
 

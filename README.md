@@ -17,8 +17,13 @@ equivalence, structure, placement, routing, antennas, power, IR drop, DRC and
 LVS groups, with one clock buffer over the fanout limit still open. The top
 level is routed with setup met and a hold miss at the fast corner, and it has
 had no `signoff` run beyond `--early`. Every open item is listed in
-`signoff/pending`. Figures below come from commit `HEAD` of this README's
-branch and the runs named in `runs/index.rst`.
+`signoff/pending`. A `make signoff` target that rebuilds both levels and runs
+the command with the project's own scripts, and targets that collect the
+hand-off views, are not written yet; the stage targets below build everything
+that exists. The lane's figures come from the sign-off run in
+`runs/lane_signoff_first.rst` (sources of commit 75f7e80, before its clock
+split), the top's from `runs/top_route_first.rst` (commit 4e746e5), and the
+bench figures from CI on the latest commit.
 
 ## Targets and results
 
