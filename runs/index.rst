@@ -60,6 +60,14 @@ follows the table.
      - 0
      - 0
      - 32,455 cells, 76% (global route)
+   * - top, routed, lane views
+     - routed, GDS
+     - -0.03
+     - -0.04
+     - not read out
+     - 0
+     - 0
+     - not read out
 
 Records
 -------

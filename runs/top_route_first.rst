@@ -61,3 +61,17 @@ minutes.
 
 Not run: ``signoff`` on the routed top, the stricter antenna deck, and a
 simulation that shifts data through the chains.
+
+Rerun with the routed lane's views
+----------------------------------
+
+The top was then rerun from ``3_place.odb`` through the tree, global and
+detailed routing, fill and GDS with the routed lane's views in place. Detailed
+routing again ended with 0 violations and ``check_antennas`` found none. The
+flow's final report, read with both corners loaded, gives::
+
+    tns max -0.04
+    wns max -0.03
+
+Hold at the fast corner was not read out one corner at a time before this
+record was written, and ``signoff`` has not been run on this database.
