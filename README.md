@@ -15,8 +15,9 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 passes `signoff`'s timing (all three modes, slow, typical and fast corners),
 equivalence, structure, placement, routing, antennas, power, IR drop, DRC and
 LVS groups, with one clock buffer over the fanout limit still open. The top
-level is routed with setup met and a hold miss at the fast corner, and it has
-had no `signoff` run beyond `--early`. Every open item is listed in
+level is routed to GDS with 0 router violations and 30 ps of setup still
+missing in the flow's report, and it has had no `signoff` run beyond
+`--early`. Every open item is listed in
 `signoff/pending`. A `make signoff` target that rebuilds both levels and runs
 the command with the project's own scripts, and targets that collect the
 hand-off views, are not written yet; the stage targets below build everything
@@ -29,8 +30,8 @@ bench figures from CI on the latest commit.
 
 | Target | Specification | Lane partition | Top level | Source |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.859 ns | +0.17 ns (routed) | lane: `signoff` timing; top: flow report |
-| Hold, fast corner, every mode | 0 ns | +0.040 ns | -0.20 ns (open) | as above |
+| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.859 ns | -0.03 ns (routed, open) | lane: `signoff` timing; top: flow report |
+| Hold, fast corner, every mode | 0 ns | +0.040 ns | not read out (open) | as above |
 | Modes closed | func, shift, capture | all three, both corners | not run | `signoff` timing |
 | Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | | bench `test=random_mac` |
 | Instances (estimate) | 15,000 lane, 12,000 top | 22,669 placed cells | 32,455 placed cells | `signoff` placement; top flow |
