@@ -5,12 +5,12 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all check test cases cases-check model xprop xprop-bad bench early clean
+.PHONY: all check test cases cases-check model xprop xprop-bad bench early lane-build top-build handoff signoff clean
 
 all: check
 
 include flow/iona_lane.mk
--include flow/iona_spmv.mk
+include flow/iona_spmv.mk
 
 # Reference model self-test
 test:
@@ -53,6 +53,36 @@ early: lane-place-gp
 
 # What CI runs on every landing
 check: test cases-check xprop xprop-bad bench lane-place-gp lane-check lane-check-bad early
+
+# Both levels to GDS, the lane first, since the top reads its views
+lane-build:
+	$(LANE_FLOW) finish
+	$(MAKE) --no-print-directory lane-views
+
+top-build: lane-build
+	$(MAKE) --no-print-directory top-lane-views
+	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory top-views
+
+# Hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+HANDOFF = build/handoff
+handoff: top-build
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp -r $(LANE_VIEWS) $(HANDOFF)/iona_lane
+	cp -r $(TOP_VIEWS) $(HANDOFF)/iona_spmv
+	ls -l $(HANDOFF)/*
+
+# Every level from its sources to GDS, then the sign-off command and the project's own checks.
+# Each step runs even when an earlier check fails, so that one run lists every miss.
+signoff: handoff
+	status=0; \
+	signoff run signoff/iona_lane.toml -j $(JOBS) --out build/signoff/iona_lane || status=1; \
+	signoff run signoff/iona_spmv.toml -j $(JOBS) --out build/signoff/iona_spmv || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

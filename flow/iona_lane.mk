@@ -51,15 +51,18 @@ lane-gds:
 	$(LANE_FLOW) do-finish
 	$(LANE_FLOW) do-gds
 
-# Abstract, timing views and parasitics per corner, netlist and constraints, from the final database
+# Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database
 lane-views:
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) \
-	    $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/iona_lane/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) VIEW_SDC=$(abspath flow/sdc/iona_lane_views.sdc) \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	for mode in func shift capture; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(LANE_VIEWS) MODE_SDC=$(abspath flow/sdc/iona_lane_$$mode.sdc) \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/iona_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/iona_lane.v
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VIEWS)/iona_lane.sdc
 	ls -l $(LANE_VIEWS)
 
 # Routed timing in every mode, one corner per session as sign-off reads it

@@ -5,7 +5,7 @@ TOP_CONFIG = $(abspath flow/iona_spmv/config.mk)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/base
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-report top-cts top-route-global top-route top-gds \
+.PHONY: top-lane-views top-views top-stage-modes top-synth top-floorplan top-place top-report top-cts top-route-global top-route top-gds \
   top-image top-gate top-gate-bad top-tm2-check top-tm2-check-bad top-clean
 
 # Lane abstract and Liberty views
@@ -69,6 +69,21 @@ top-gds:
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
+# Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database
+TOP_VIEWS = $(TOP_WORK)/views
+top-views:
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SDC=$(abspath flow/sdc/iona_spmv_views.sdc) \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	for mode in func shift capture; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(TOP_VIEWS) MODE_SDC=$(abspath flow/sdc/iona_spmv_$$mode.sdc) \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/iona_spmv.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/iona_spmv.v
+	ls -l $(TOP_VIEWS)
+
 # Layout picture of the latest placed or routed top
 top-image:
 	cd $(TOP_WORK) && \
@@ -105,3 +120,16 @@ top-tm2-check-bad:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/floorplan
+
+# Slack and register clock spread of a saved stage in every mode, one corner per session
+TOP_STAGE ?= 4_cts.odb
+top-stage-modes:
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    TIMING_ODB=$(TOP_STAGE) TIMING_MODE=$$mode TIMING_CORNER=$$corner MODE_SDC=$(abspath flow/sdc/iona_spmv_$$mode.sdc) \
+	      $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/stage_mode_timing.tcl) \
+	      RUN_LOG_NAME_STEM=stage_$${mode}_$$corner > /dev/null 2>&1 & \
+	  done; \
+	done; \
+	wait
+	grep -h "^Stage\|^Clock" $(TOP_WORK)/logs/ihp-sg13g2/iona_spmv/base/stage_*.log

@@ -137,17 +137,22 @@ module iona_bank_queue #(
       else $error("bank queue: depth %0d is not a multiple of four", DEPTH);
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     32'(count) + 32'(writes) <= DEPTH)
     else $error("bank queue: %0d requests written into %0d of %0d entries", writes, count, DEPTH);
 
   for (genvar i = 0; i < 4; i++) begin : g_rank_check
-    a_rank_range: assert property (@(posedge clk) disable iff (!rst_n)
+    a_rank_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !write_valid[i] || 3'(write_rank[2*i +: 2]) < writes)
       else $error("bank queue: rank %0d of slot %0d beyond %0d requests", write_rank[2*i +: 2], i, writes);
 
     for (genvar k = i + 1; k < 4; k++) begin : g_pair
-      a_rank_unique: assert property (@(posedge clk) disable iff (!rst_n)
+      a_rank_unique: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         !(write_valid[i] && write_valid[k] && write_rank[2*i +: 2] == write_rank[2*k +: 2]))
         else $error("bank queue: slots %0d and %0d share rank %0d", i, k, write_rank[2*i +: 2]);
     end

@@ -325,14 +325,19 @@ module iona_conflict
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check the counts
   for (genvar q = 0; q < QUEUES; q++) begin : g_space_check
-    assert property (@(posedge clk) disable iff (!rst_n) space[q] <= SPACE_BITS'(QUEUE_DEPTH))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) space[q] <= SPACE_BITS'(QUEUE_DEPTH))
       else $error("occupancy count of queue %0d outside 0 to its depth", q);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_window_check
-    assert property (@(posedge clk) disable iff (!rst_n) outstanding[lane] <= 6'(TAGS))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) outstanding[lane] <= 6'(TAGS))
       else $error("lane %0d holds more than 32 beats", lane);
   end
 

@@ -174,10 +174,15 @@ module iona_extent_queue
   assign ahead_error  = buffer_error;
   assign ahead_length = buffer_length;
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check the buffer bounds
-  assert property (@(posedge clk) disable iff (!rst_n) ahead_pop <= buffered)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) ahead_pop <= buffered)
     else $error("extent prefetch popped past its entries");
-  assert property (@(posedge clk) disable iff (!rst_n) buffered <= 3'd4)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) buffered <= 3'd4)
     else $error("extent prefetch overflow");
 
 endmodule

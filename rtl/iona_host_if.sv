@@ -173,8 +173,13 @@ module iona_host_if
   assign op_count = queue_count[read_pointer];
   assign op_level = queue_level;
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check the queue bounds
-  assert property (@(posedge clk) disable iff (!rst_n) !(op_pop && queue_level == 4'd0))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(op_pop && queue_level == 4'd0))
     else $error("operation queue popped while empty");
 
 endmodule

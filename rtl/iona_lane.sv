@@ -425,8 +425,13 @@ module iona_lane
 
   // Checks
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!reset_n) checks_on <= 1'b1;
+
   // A scatter term leaves on the fourth edge after the top launched its slot
-  a_term_latency: assert property (@(posedge clk) disable iff (!reset_n)
+  a_term_latency: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     term_valid == $past(slot_valid_q && slot_op_q == OP_SCATTER && !slot_drop_q, 3))
     else $error("lane: scatter term off its fixed latency");
 

@@ -184,16 +184,21 @@ module iona_lane_issue
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Checks
-  a_slot_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_slot_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(store && count == 6'(SLOTS) && !(head_free && !storage_empty)))
     else $error("lane issue: more than %0d slots waiting", SLOTS);
 
-  a_one_operand: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_operand: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(issued_valid && scatter_slot))
     else $error("lane issue: scatter slot met an issued slot at the multiplier");
 
-  a_one_retire: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_retire: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(arrival_retire && multiplier_retire))
     else $error("lane issue: two retires in one cycle");
 

@@ -130,20 +130,25 @@ module iona_partial_fifo
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Checks
-  a_single_push: assert property (@(posedge clk) disable iff (!rst_n)
+  a_single_push: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(sum_valid && drain_valid))
     else $error("partial FIFO: sum and drain pushed in one cycle");
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(push && !send && count == COUNT_BITS'(DEPTH)))
     else $error("partial FIFO: push into a full FIFO");
 
-  a_reserved_covers: assert property (@(posedge clk) disable iff (!rst_n)
+  a_reserved_covers: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     reserved >= count && reserved <= COUNT_BITS'(DEPTH))
     else $error("partial FIFO: reservations %0d against %0d entries", reserved, count);
 
-  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(credit && !send && credits == CREDIT_BITS'(PART_CREDITS)))
     else $error("partial FIFO: credit returned beyond %0d", PART_CREDITS);
 

@@ -190,8 +190,13 @@ module iona_request_xbar
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk_lane[0]) if (!rst_n) checks_on <= 1'b1;
+
   // Check that merged terms never meet x requests or drains
-  assert property (@(posedge clk_lane[0]) disable iff (!rst_n) !(merged && (x_beat || drain_beat)))
+  assert property (@(posedge clk_lane[0]) disable iff (!rst_n || !checks_on) !(merged && (x_beat || drain_beat)))
     else $error("merged scatter requests collide with an issued beat");
 
 endmodule

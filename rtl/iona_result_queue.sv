@@ -245,11 +245,16 @@ module iona_result_queue (
   // Check the buffer bounds and the word count
   assign words = {2'd0, read_pending} + {2'd0, read_done} + {2'd0, landing_valid} + {1'b0, buffered};
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_flight == words)
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) in_flight == words)
     else $error("result word count differs from the words in flight");
-  assert property (@(posedge clk) disable iff (!rst_n) !(park && !unpark && buffered == 2'd3))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(park && !unpark && buffered == 2'd3))
     else $error("result word buffer overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored - {8'd0, read_pending} == 9'd256))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(result_valid && stored - {8'd0, read_pending} == 9'd256))
     else $error("result queue overflow");
 
 endmodule

@@ -99,6 +99,11 @@ module iona_row_reduce
   // register and not from a read multiplexer.
   localparam int STORED = PART_CREDITS - 1;
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_receive
     logic [STORED-1:0][39:0] entry;
     logic [2:0]              write_slot;
@@ -152,7 +157,7 @@ module iona_row_reduce
     assign head_part[lane]   = head;
     assign part_credit[lane] = credit;
 
-    assert property (@(posedge clk_fifo[lane]) disable iff (!rst_n)
+    assert property (@(posedge clk_fifo[lane]) disable iff (!rst_n || !checks_on)
                      !(to_store && stored == 3'(STORED) && !from_store))
       else $error("lane %0d sent a partial sum without a credit", lane);
   end
@@ -226,7 +231,7 @@ module iona_row_reduce
   end
 
   // Check the descriptor queue bounds
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                    queued + (DESC_BITS+1)'(desc_count) <= (DESC_BITS+1)'(DESC_DEPTH))
     else $error("row descriptor queue overflow");
 

@@ -194,12 +194,17 @@ module iona_scatter_bank (
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Checks
-  a_term_every_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_term_every_cycle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(head_valid && !head_drain && !take))
     else $error("scatter bank: term refused");
 
-  a_five_edges: assert property (@(posedge clk) disable iff (!rst_n)
+  a_five_edges: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !$past(take, 4) || (write_valid && write_pair.address == $past(head_address, 4)))
     else $error("scatter bank: read-add-write longer than five edges");
 

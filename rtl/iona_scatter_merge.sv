@@ -136,8 +136,13 @@ module iona_scatter_merge
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_term_check
-    assert property (@(posedge clk) disable iff (!rst_n) !expected[lane] || term_valid[lane])
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !expected[lane] || term_valid[lane])
       else $error("scatter term of lane %0d missing at its fixed latency", lane);
   end
 

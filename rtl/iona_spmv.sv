@@ -736,8 +736,13 @@ module iona_spmv
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_core_n) checks_on <= 1'b1;
+
   for (genvar b = 0; b < X_BANKS; b++) begin : g_round_trip
-    assert property (@(posedge clk) disable iff (!rst_core_n)
+    assert property (@(posedge clk) disable iff (!rst_core_n || !checks_on)
                      $past(direct_gather[b], 5) |-> ret_valid[b]
                                                  && ret_tag[b] == $past(issue_tag, 5)
                                                  && ret_lane[b] == $past(direct_lane[b], 5))

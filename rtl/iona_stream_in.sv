@@ -711,10 +711,15 @@ module iona_stream_in
     end
   end
 
+  // Check enable
+  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check the intake and the extents taken
-  assert property (@(posedge clk) disable iff (!rst_n) !(store && skid_count == 2'd3))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(store && skid_count == 2'd3))
     else $error("nonzero skid overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) {13'd0, ahead_pop} <= rows_left)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) {13'd0, ahead_pop} <= rows_left)
     else $error("more extents taken than the operation has rows");
 
 endmodule

@@ -188,6 +188,7 @@ module iona_spmv_tb;
   int      core_low_edges = 0;
   int      core_high_edges = 100;
   int      hk_high_edges = 100;
+  int      hk_low_edges = 0;
   bit      hk_was_low = 1'b0;
   bit      started = 1'b0;
   bit      held_valid = 1'b0;
@@ -425,9 +426,11 @@ module iona_spmv_tb;
   // Check the register handshake
   always @(posedge hk_clk) begin
     if (!hk_rst_n) begin
-      if (reg_ack) begin
+      // The value sampled at the reset's first edge is still the one from before the reset.
+      if (hk_low_edges >= 1 && reg_ack) begin
         fail("reg_ack high during the housekeeping reset");
       end
+      hk_low_edges = hk_low_edges + 1;
       hk_high_edges = 0;
       hk_was_low = 1'b1;
       acks_this_request = 0;
@@ -436,6 +439,7 @@ module iona_spmv_tb;
         fail($sformatf("reg_ack high %0d hk_clk edges after hk_rst_n rose", hk_high_edges + 1));
       end
       hk_high_edges = hk_high_edges + 1;
+      hk_low_edges = 0;
       if (reg_req && !previous_req) begin
         acks_this_request = 0;
       end

@@ -72,6 +72,9 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # Timing repair
 # Repair setup with some margin after the tree, since global routing costs the strip's long nets more.
 export SETUP_SLACK_MARGIN = 0.1
+# Repair hold with the lane's margin, because routed parasitics and the per-corner lane views took 0.20 ns
+# from fast-corner hold paths that the tree stage had closed at the stock 0.03.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MAX_ROUTING_LAYER = TopMetal1
@@ -88,4 +91,5 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
 $(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TOP_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl \
   $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/tie_share.tcl $(TOP_DIR)/placement_gate.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(TOP_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl \
+  $(TOP_DIR)/hk_tree_delay.tcl $(TOP_DIR)/scan_clock_nets.tcl

@@ -15,6 +15,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+source $::env(COMMON_DIR)/clock_fanout.tcl
+source $::env(TOP_DIR)/scan_clock_nets.tcl
+source $::env(TOP_DIR)/hk_tree_delay.tcl
+
 # Repair setup with margin for global routing, then hold at both corners
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement
