@@ -11,6 +11,7 @@ all: check
 
 include flow/iona_lane.mk
 include flow/iona_spmv.mk
+include flow/scan_sim.mk
 
 # Reference model self-test
 test:

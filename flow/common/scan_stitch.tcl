@@ -51,6 +51,7 @@ proc clock_phase { net } {
     set name [$net getName]
     if { [info exists ::net_phase($name)] } {
       set phase $::net_phase($name)
+      set combiner $::net_combiner($name)
       break
     }
     lappend trail $name
@@ -62,6 +63,7 @@ proc clock_phase { net } {
     set master [$inst getMaster]
     if { [info exists ::combiner_phase([$inst getName])] } {
       set phase $::combiner_phase([$inst getName])
+      set combiner [$inst getName]
       break
     }
     if { [$master findMTerm GCLK] ne "NULL" } {
@@ -74,6 +76,7 @@ proc clock_phase { net } {
   }
   foreach name $trail {
     set ::net_phase($name) $phase
+    set ::net_combiner($name) $combiner
   }
   return $phase
 }
@@ -123,6 +126,7 @@ if { $chains == 0 || $chains != [llength $scan_out_ports] } {
 # Find the phase combiners from the shift clock ports
 array set ::combiner_phase {}
 array set ::net_phase {}
+array set ::net_combiner {}
 foreach port [bus_ports {scan_clk*}] {
   regexp {\[(\d+)\]} $port -> phase
   foreach iterm [[input_net $port] getITerms] {
@@ -197,9 +201,22 @@ foreach phase $phases {
       set key [expr {$row % 2 == 0 ? $x : -$x}]
       lappend keyed [list $inst $row $key]
     }
+    # Put the flops of the combiners in SCAN_LAST_COMBINERS at the end of their segment
+    # Such a tree shares its scan clock with the phase's core tree but is balanced against it at the slow
+    # corner only, so the chain crosses from the core tree into it and never back.
+    set first {}
+    set last {}
     foreach member [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order($chain) [lindex $member 0]
+      set inst [lindex $member 0]
+      clock_phase [[$inst findITerm CLK] getNet]
+      if { [info exists ::env(SCAN_LAST_COMBINERS)] \
+             && $::net_combiner([[[$inst findITerm CLK] getNet] getName]) in $::env(SCAN_LAST_COMBINERS) } {
+        lappend last $inst
+      } else {
+        lappend first $inst
+      }
     }
+    lappend order($chain) {*}$first {*}$last
   }
   set extra [expr {($extra + $count % $chains) % $chains}]
 }

@@ -61,6 +61,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+# Stitch the housekeeping flops after the core flops of their phase
+export SCAN_LAST_COMBINERS = u_hk_clock.u_cell
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
 # Clock tree

@@ -86,8 +86,12 @@ set scan_port [get_ports "scan_clk\[$hk_phase\]"]
 unset_case_analysis $scan_port
 create_clock -name scan_probe -period 40.0 $scan_port
 set_propagated_clock [get_clocks scan_probe]
+sta::worst_slack_cmd max
 foreach combiner [concat $core_combiners $hk_combiner] {
   set ::scan_offset([$combiner getName]) [slow_arrival [get_pins [$combiner getName]/A1] scan_probe]
+  if { $::scan_offset([$combiner getName]) eq "" } {
+    error "Housekeeping tree: the scan clock does not reach [$combiner getName]"
+  }
 }
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 $scan_port

@@ -1,0 +1,39 @@
+# Scan shift simulation of the final netlists
+
+PYTHON ?= python3
+SCAN_WORK = $(abspath build/scan)
+SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_SIM = $(PYTHON) tests/scan/run_scan_sim.py --lane-netlist $(SCAN_LANE_NETLIST)
+
+.PHONY: scan-sim-lane scan-sim-top scan-sim-bad
+
+# Flush, capture and random fill of every chain, with the random-fill activity for shift-mode IR analysis
+scan-sim-lane:
+	$(SCAN_SIM) --level iona_lane --out $(SCAN_WORK)/iona_lane \
+	  --activity $(SCAN_WORK)/activity/iona_lane_shift.vcd --odb $(LANE_RESULTS)/6_final.odb --timeout 900
+
+# The top with its four lane instances, which takes about ten minutes
+scan-sim-top:
+	$(SCAN_SIM) --level iona_spmv --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_WORK)/iona_spmv \
+	  --activity $(SCAN_WORK)/activity/iona_spmv_shift.vcd --odb $(TOP_RESULTS)/6_final.odb --timeout 3600
+
+# Runs that must fail: a spoiled copy of the lane netlist, and a capture with scan_en dropped one core cycle early
+scan-sim-bad:
+	mkdir -p $(SCAN_WORK)
+	if $(SCAN_SIM) --level iona_lane --spoil --out $(SCAN_WORK)/bad_netlist --timeout 900 \
+	  > $(SCAN_WORK)/bad_netlist.log 2>&1; then \
+	  echo "scan-sim-bad: the spoiled netlist passed"; exit 1; fi
+	for fault in "ERROR chain 1: marker after [0-9]* cycles, the netlist chain holds" "ERROR chain 4: no marker" "ERROR chain [0-9]*: [xz] on scan_out"; do \
+	  grep -q "$$fault" $(SCAN_WORK)/bad_netlist.log || { echo "scan-sim-bad: the spoiled netlist run missed: $$fault"; exit 1; }; \
+	done
+	grep "ERROR chain\|FAIL" $(SCAN_WORK)/bad_netlist.log | grep -v "cycle [0-9]* gave" | head -12
+	echo "scan-sim-bad: the spoiled netlist failed on the short, broken and unknown chains, as it must"
+	if $(SCAN_SIM) --level iona_lane --bad-scan-en --out $(SCAN_WORK)/bad_scan_en --timeout 900 \
+	  > $(SCAN_WORK)/bad_scan_en.log 2>&1; then \
+	  echo "scan-sim-bad: the early scan_en drop passed"; exit 1; fi
+	grep -q "scan-rule iona_lane: ERROR .*scan_en steady for 8470 ps" $(SCAN_WORK)/bad_scan_en.log || \
+	  { echo "scan-sim-bad: the rule checker did not fire on the early scan_en drop"; exit 1; }
+	grep "scan-rule\|FAIL" $(SCAN_WORK)/bad_scan_en.log
+	echo "scan-sim-bad: the early scan_en drop failed on the rule checker, as it must"
+	echo "scan-sim-bad: every bad run failed, PASS"
