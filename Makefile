@@ -12,6 +12,8 @@ all: check
 include flow/iona_lane.mk
 include flow/iona_spmv.mk
 include flow/scan_sim.mk
+include flow/checks.mk
+include flow/flat.mk
 
 # Reference model self-test
 test:
@@ -58,11 +60,13 @@ check: test cases-check xprop xprop-bad bench lane-place-gp lane-check lane-chec
 # Both levels to GDS, the lane first, since the top reads its views
 lane-build:
 	$(LANE_FLOW) finish
+	$(MAKE) --no-print-directory lane-eco
 	$(MAKE) --no-print-directory lane-views
 
 top-build: lane-build
 	$(MAKE) --no-print-directory top-lane-views
 	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-views
 
 # Hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode

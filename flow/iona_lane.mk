@@ -8,7 +8,7 @@ LANE_CHECK = CHECK_ODB=$(1) $(LANE_FLOW) run RUN_SCRIPT=$(abspath scripts/check_
 
 LANE_VIEWS = $(LANE_WORK)/views
 
-.PHONY: lane-synth lane-units lane-floorplan lane-place-gp lane-place lane-cts lane-grt lane-route lane-gds lane-views \
+.PHONY: lane-synth lane-units lane-eco lane-floorplan lane-place-gp lane-place lane-cts lane-grt lane-route lane-gds lane-views \
   lane-modes lane-stage-timing lane-timing lane-check lane-check-dp lane-check-bad lane-image lane-image-routed lane-clean
 
 # Stages
@@ -51,18 +51,32 @@ lane-gds:
 	$(LANE_FLOW) do-finish
 	$(LANE_FLOW) do-gds
 
+# Hold repair on the routed database with extracted parasitics, as a flow variant of its own, then its
+# final reports and GDS
+LANE_ECO_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/iona_lane/eco
+LANE_ECO_HOLD_MARGIN ?= 0.05
+lane-eco:
+	mkdir -p $(LANE_ECO_RESULTS)
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/5_route_in.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/5_route_in.sdc
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/5_route.sdc
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.sdc $(LANE_ECO_RESULTS)/
+	ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) \
+	  RUN_LOG_NAME_STEM=eco_hold
+	$(LANE_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database
 lane-views:
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) VIEW_SDC=$(abspath flow/sdc/iona_lane_views.sdc) \
-	    $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	for mode in func shift capture; do \
 	  VIEW_MODE=$$mode VIEW_DIR=$(LANE_VIEWS) MODE_SDC=$(abspath flow/sdc/iona_lane_$$mode.sdc) \
-	    $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	    $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/iona_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/iona_lane.v
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_VIEWS)/iona_lane.gds
+	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_VIEWS)/iona_lane.v
 	ls -l $(LANE_VIEWS)
 
 # Routed timing in every mode, one corner per session as sign-off reads it

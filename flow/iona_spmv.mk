@@ -5,7 +5,7 @@ TOP_CONFIG = $(abspath flow/iona_spmv/config.mk)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/base
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
-.PHONY: top-lane-views top-views top-stage-modes top-synth top-floorplan top-place top-report top-cts top-route-global top-route top-gds \
+.PHONY: top-lane-views top-eco top-views top-stage-modes top-synth top-floorplan top-place top-report top-cts top-route-global top-route top-gds \
   top-image top-gate top-gate-bad top-tm2-check top-tm2-check-bad top-clean
 
 # Lane abstract and Liberty views
@@ -69,19 +69,33 @@ top-gds:
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
+# Hold repair on the routed database with extracted parasitics, as a flow variant of its own, then its
+# final reports and GDS
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/eco
+TOP_ECO_HOLD_MARGIN ?= 0.05
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route_in.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) \
+	  RUN_LOG_NAME_STEM=eco_hold
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database
 TOP_VIEWS = $(TOP_WORK)/views
 top-views:
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SDC=$(abspath flow/sdc/iona_spmv_views.sdc) \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	for mode in func shift capture; do \
 	  VIEW_MODE=$$mode VIEW_DIR=$(TOP_VIEWS) MODE_SDC=$(abspath flow/sdc/iona_spmv_$$mode.sdc) \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	    $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/iona_spmv.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/iona_spmv.v
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/iona_spmv.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/iona_spmv.v
 	ls -l $(TOP_VIEWS)
 
 # Layout picture of the latest placed or routed top

@@ -2,8 +2,8 @@
 
 PYTHON ?= python3
 SCAN_WORK = $(abspath build/scan)
-SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_LANE_NETLIST ?= $(LANE_ECO_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
 SCAN_SIM = $(PYTHON) tests/scan/run_scan_sim.py --lane-netlist $(SCAN_LANE_NETLIST)
 
 .PHONY: scan-sim-lane scan-sim-top scan-sim-bad
@@ -11,12 +11,12 @@ SCAN_SIM = $(PYTHON) tests/scan/run_scan_sim.py --lane-netlist $(SCAN_LANE_NETLI
 # Flush, capture and random fill of every chain, with the random-fill activity for shift-mode IR analysis
 scan-sim-lane:
 	$(SCAN_SIM) --level iona_lane --out $(SCAN_WORK)/iona_lane \
-	  --activity $(SCAN_WORK)/activity/iona_lane_shift.vcd --odb $(LANE_RESULTS)/6_final.odb --timeout 900
+	  --activity $(SCAN_WORK)/activity/iona_lane_shift.vcd --odb $(LANE_ECO_RESULTS)/6_final.odb --timeout 900
 
 # The top with its four lane instances, which takes about ten minutes
 scan-sim-top:
 	$(SCAN_SIM) --level iona_spmv --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_WORK)/iona_spmv \
-	  --activity $(SCAN_WORK)/activity/iona_spmv_shift.vcd --odb $(TOP_RESULTS)/6_final.odb --timeout 3600
+	  --activity $(SCAN_WORK)/activity/iona_spmv_shift.vcd --odb $(TOP_ECO_RESULTS)/6_final.odb --timeout 3600
 
 # Runs that must fail: a spoiled copy of the lane netlist, and a capture with scan_en dropped one core cycle early
 scan-sim-bad:

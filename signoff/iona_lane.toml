@@ -3,8 +3,8 @@ design = "designs/iona_lane.json"
 
 [files]
 synth = "build/flow/iona_lane/results/ihp-sg13g2/iona_lane/base/1_2_yosys.v"
-odb = "build/flow/iona_lane/results/ihp-sg13g2/iona_lane/base/6_final.odb"
-gds = "build/flow/iona_lane/results/ihp-sg13g2/iona_lane/base/6_final.gds"
+odb = "build/flow/iona_lane/results/ihp-sg13g2/iona_lane/eco/6_final.odb"
+gds = "build/flow/iona_lane/results/ihp-sg13g2/iona_lane/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/iona_spmv/results/ihp-sg13g2/iona_spmv/base/1_2_yosys.v"
-odb = "build/flow/iona_spmv/results/ihp-sg13g2/iona_spmv/base/6_final.odb"
-gds = "build/flow/iona_spmv/results/ihp-sg13g2/iona_spmv/base/6_final.gds"
+odb = "build/flow/iona_spmv/results/ihp-sg13g2/iona_spmv/eco/6_final.odb"
+gds = "build/flow/iona_spmv/results/ihp-sg13g2/iona_spmv/eco/6_final.gds"
 
 # Modes
 [[mode]]

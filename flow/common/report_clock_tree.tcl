@@ -4,20 +4,26 @@ if { [info commands ::clock_arrival::edges] eq "" } {
   source /opt/signoff/sdc.tcl
 }
 
-# Find each phase combiner from its shift clock port
+# Find each phase combiner from its shift clock port, through the buffers on the port's net
 array set ::combiner_phase {}
 foreach bterm [$block getBTerms] {
   if { ![regexp {^scan_clk\[(\d+)\]$} [$bterm getName] -> phase] } {
     continue
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if { [llength $loads] == 1 && [string match {sg13g2_buf_*} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      set ::combiner_phase([[$iterm getInst] getName]) $phase
+  set pending [list [$bterm getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match {sg13g2_buf_*} [[$inst getMaster] getName]] } {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        set ::combiner_phase([$inst getName]) $phase
+      }
     }
   }
 }

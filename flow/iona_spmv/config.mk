@@ -92,6 +92,6 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
 $(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TOP_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl \
   $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/tie_share.tcl $(TOP_DIR)/placement_gate.tcl
-$(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(TOP_DIR)/scan_clock_nets.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl \
-  $(TOP_DIR)/hk_tree_delay.tcl $(TOP_DIR)/scan_clock_nets.tcl
+  $(TOP_DIR)/hk_tree_delay.tcl

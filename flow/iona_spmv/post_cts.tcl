@@ -16,11 +16,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 source $::env(COMMON_DIR)/clock_fanout.tcl
-source $::env(TOP_DIR)/scan_clock_nets.tcl
 source $::env(TOP_DIR)/hk_tree_delay.tcl
 
+# Repair slew and capacitance again
+# After the tree one clock gate's enable net ran 630 um behind a single o21ai_1 and took 2.5 ns, with slew
+# far over the limit, and the setup repair below cannot buffer it.
+estimate_parasitics -placement
+repair_design
+
 # Repair setup with margin for global routing, then hold at both corners
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+# Rebuffering is left out of the setup moves, as before the tree, because here it strung 45 buffers behind a
+# weak gate on the stream intake's position logic and left that path 2 ns short.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

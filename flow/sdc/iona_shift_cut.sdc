@@ -24,7 +24,13 @@ set functional_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
 set functional_pins [concat $functional_pins [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]]
 
-set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_* || ref_name == iona_lane"]
+# A lane copy counts only as a leaf cell. In a flat session it is a module, whose pins have no timing checks.
+set macros {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_* || ref_name == iona_lane"] {
+  if {![get_property $cell is_hierarchical]} {
+    lappend macros $cell
+  }
+}
 foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
   set name [get_property $pin lib_pin_name]
   if {![string match *CLK* $name] && ![string match scan_* $name] && $name ne "rst_n"} {

@@ -1,0 +1,58 @@
+# Hold repair on the routed database
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_in.odb 5_route_in.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Read parasitics of the routed wires at both corners
+# The kit's extraction rules are nominal only. The nominal figures serve both corners here, and the hold margin
+# covers the 12% less capacitance with which sign-off times the fast corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_nominal.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_nominal.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# Repair hold
+remove_fillers
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+
+# Route every signal net again
+# The detailed router stops with DRT-1010 on short non-orthogonal segments that it reads back from the routed
+# database, on nets that the repair did not touch, so no wire is kept.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if { [repair_antennas] } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Slack after the repair
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_nominal.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_nominal.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
