@@ -33,16 +33,28 @@ foreach net [$block getNets] {
 }
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+repair_antennas -ratio_margin 10
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if { [repair_antennas] } {
+
+# Repair antennas until none is left, three rounds at most
+set rounds 0
+while { [check_antennas] > 0 && $rounds < 3 } {
+  repair_antennas -ratio_margin 10
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0 } {
+  utl::error FLW 950 "Antenna violations remain after the ECO's repair"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Save the database before extraction, which drops the router's patches from the wires
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Slack after the repair
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -53,6 +65,3 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
