@@ -18,17 +18,19 @@ scan-sim-top:
 	$(SCAN_SIM) --level iona_spmv --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_WORK)/iona_spmv \
 	  --activity $(SCAN_WORK)/activity/iona_spmv_shift.vcd --odb $(TOP_ECO_RESULTS)/6_final.odb --timeout 3600
 
-# Runs that must fail: a spoiled copy of the lane netlist, and a capture with scan_en dropped one core cycle early
+# Runs that must fail: a spoiled copy of the lane netlist (a short chain, a broken chain, a floating data input and a
+# memory held enabled), and a capture with scan_en dropped one core cycle early
 scan-sim-bad:
 	mkdir -p $(SCAN_WORK)
 	if $(SCAN_SIM) --level iona_lane --spoil --out $(SCAN_WORK)/bad_netlist --timeout 900 \
 	  > $(SCAN_WORK)/bad_netlist.log 2>&1; then \
 	  echo "scan-sim-bad: the spoiled netlist passed"; exit 1; fi
-	for fault in "ERROR chain 1: marker after [0-9]* cycles, the netlist chain holds" "ERROR chain 4: no marker" "ERROR chain [0-9]*: [xz] on scan_out"; do \
+	for fault in "ERROR chain 1: marker after [0-9]* cycles, the netlist chain holds" "ERROR chain 4: no marker" "ERROR chain [0-9]*: [xz] on scan_out" \
+	  "ERROR memory .* enabled with scan_en high"; do \
 	  grep -q "$$fault" $(SCAN_WORK)/bad_netlist.log || { echo "scan-sim-bad: the spoiled netlist run missed: $$fault"; exit 1; }; \
 	done
-	grep "ERROR chain\|FAIL" $(SCAN_WORK)/bad_netlist.log | grep -v "cycle [0-9]* gave" | head -12
-	echo "scan-sim-bad: the spoiled netlist failed on the short, broken and unknown chains, as it must"
+	grep "ERROR chain\|ERROR memory\|FAIL" $(SCAN_WORK)/bad_netlist.log | grep -v "cycle [0-9]* gave" | head -12
+	echo "scan-sim-bad: the spoiled netlist failed on the short, broken and unknown chains and the enabled memory, as it must"
 	if $(SCAN_SIM) --level iona_lane --bad-scan-en --out $(SCAN_WORK)/bad_scan_en --timeout 900 \
 	  > $(SCAN_WORK)/bad_scan_en.log 2>&1; then \
 	  echo "scan-sim-bad: the early scan_en drop passed"; exit 1; fi

@@ -52,11 +52,11 @@ def write_models(models):
     # Start the SRAM arrays and output registers at zero. The models start them unknown, and the data
     # registers beside the macros would capture that in every capture cycle.
     cores = {
-        "RM_IHPSG13_1P_core_behavioral_bm_bist.v": ("assign A_DOUT=  dr_r;", ["memory"], ["dr_r"]),
+        "RM_IHPSG13_1P_core_behavioral_bm_bist.v": ("assign A_DOUT=  dr_r;", ["memory"], ["dr_r"], ["A"]),
         "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v": ("assign B_DOUT=  dr_b_r;", ["mem_arr"],
-                                                          ["dr_a_r", "dr_b_r"]),
+                                                          ["dr_a_r", "dr_b_r"], ["A", "B"]),
     }
-    for name, (anchor, arrays, registers) in cores.items():
+    for name, (anchor, arrays, registers, ports) in cores.items():
         text = kit_file("sg13g2_sram", "verilog", name).read_text()
         if anchor not in text:
             fail(f"the SRAM model {name} has changed, {anchor} is missing")
@@ -67,6 +67,12 @@ def write_models(models):
         for register in registers:
             lines.append(f"  {register} = {{P_DATA_WIDTH{{1'b0}}}};")
         lines.append("end")
+
+        # Flag a memory port enabled on a clock edge while scan_en is high, which the memories must never see
+        for port in ports:
+            lines.append(f"always @(posedge {port}_CLK)")
+            lines.append(f"  if (`SCAN_TB.scan_mode === 1'b1 && `SCAN_TB.scan_en === 1'b1 && {port}_MEN !== 1'b0)")
+            lines.append(f'    $display("scan-sim: ERROR memory %m port {port} enabled with scan_en high at %0t ps", $time);')
         (models / name.replace(".v", "_zero.v")).write_text(text.replace(anchor, anchor + "\n".join(lines)))
 
     files = [models / "sg13g2_stdcell_delayed.v", kit_file("sg13g2_stdcell", "verilog", "sg13g2_udp.v")]
@@ -165,6 +171,13 @@ def spoil(netlist, chains, module, target):
     index, floating = candidates[0]
     set_pin(floating, "D", "")
     say(f"spoil: {floating} on chain {index} has a floating data input")
+
+    # Hold one memory enabled
+    memory = re.search(r"\n\s*RM_IHPSG13_\w+\s+(\\\S+ |\w+)\s*\(", text)
+    if not memory:
+        fail("found no memory to spoil")
+    set_pin(memory.group(1), "A_MEN", "1'b1")
+    say(f"spoil: {memory.group(1).strip()} has its port A enabled at all times")
 
     target.write_text(text)
 
@@ -268,7 +281,8 @@ def main():
         models.append(kit_file("sg13g2_sram", "verilog", f"{macro}.v"))
     sources = [TESTS / f"{level}_scan_tb.sv", TESTS / "iona_scan_sequence.sv", TESTS / "iona_scan_rule.sv"]
     binary = run_dir / "scan.vvp"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(binary), "-s", f"{level}_scan_tb"]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DSCAN_TB={level}_scan_tb", "-o", str(binary),
+               "-s", f"{level}_scan_tb"]
     command += [str(path) for path in sources + models + simulated]
     say(f"compiling {len(simulated)} netlists with Icarus")
     compiled = subprocess.run(command, capture_output=True, text=True)
