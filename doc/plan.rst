@@ -428,6 +428,38 @@ registers before any logic reads it, and a core register's response is held
 back until that delayed copy covers the cycle in which the response was
 captured.
 
+Clock trees
+~~~~~~~~~~~
+
+Each combiner drives a tree of its own, and the tree builder balances the
+trees of one clock against each other and, at the top, against the lanes'
+clock latency from their timing views. In shift mode the scan clocks enter at
+the combiners, so the trees that share a scan clock but not a functional
+clock are balanced by the flow itself. The top's housekeeping tree shares
+phase 0 with the core tree of phase 0, and after the tree is built the flow
+adds buffers at the housekeeping combiner's output until its mean latency from
+the ``scan_clk[0]`` port matches the core tree's at the slow corner. At the
+fast corner the two still differ by up to 0.45 ns, so the chains cross from
+the later core tree into the earlier housekeeping tree and never back: the
+housekeeping flops are stitched last in their phase segment.
+
+The functional constraints hold the scan clocks at 0, so the flow buffers the
+scan clock nets in a repair of their own, with every other net held, and puts
+a strong buffer beside each lane's ``scan_clk`` pin.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The flow repairs setup and hold after the tree, with margins of 0.1 ns, from
+placement parasitics. Timing is then repaired once more on the routed database
+of each level, on parasitics extracted from its wires (``make lane-eco`` and
+``top-eco``). A clock gate sits higher in its tree than the registers that it
+gates, so its enable path has less time than a register's. Where an enable
+still misses setup, that stage delays the gate's clock with buffers at its
+clock pin, as far as the paths from its registers allow. It then repairs hold
+with a margin of 0.05 ns, routes the block again and repairs antennas. Its
+database is the one that sign-off reads.
+
 Sizing
 ------
 

@@ -51,7 +51,7 @@ lane-gds:
 	$(LANE_FLOW) do-finish
 	$(LANE_FLOW) do-gds
 
-# Hold repair on the routed database with extracted parasitics, as a flow variant of its own, then its
+# Timing repair on the routed database with extracted parasitics, as a flow variant of its own, then its
 # final reports and GDS
 LANE_ECO_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/iona_lane/eco
 LANE_ECO_HOLD_MARGIN ?= 0.05
@@ -61,8 +61,8 @@ lane-eco:
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/5_route_in.sdc
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/5_route.sdc
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.sdc $(LANE_ECO_RESULTS)/
-	ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) \
-	  RUN_LOG_NAME_STEM=eco_hold
+	ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_timing.tcl) \
+	  RUN_LOG_NAME_STEM=eco_timing
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database

@@ -69,7 +69,7 @@ top-gds:
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
-# Hold repair on the routed database with extracted parasitics, as a flow variant of its own, then its
+# Timing repair on the routed database with extracted parasitics, as a flow variant of its own, then its
 # final reports and GDS
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/eco
 TOP_ECO_HOLD_MARGIN ?= 0.05
@@ -79,8 +79,8 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route_in.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) \
-	  RUN_LOG_NAME_STEM=eco_hold
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_timing.tcl) \
+	  RUN_LOG_NAME_STEM=eco_timing
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database

@@ -1,4 +1,4 @@
-# Hold repair on the routed database
+# Timing repair on the routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_in.odb 5_route_in.sdc
 set_propagated_clock [all_clocks]
@@ -17,8 +17,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Repair hold
+# Delay the clocks of gates whose enable still misses setup, then repair hold
+# The new buffers' short nets go without parasitics until the block is routed again.
 remove_fillers
+set ::gate_skew_extracted 1
+source $::env(COMMON_DIR)/gate_skew.tcl
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
