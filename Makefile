@@ -78,6 +78,11 @@ handoff: top-build
 	cp -r $(TOP_VIEWS) $(HANDOFF)/iona_spmv
 	ls -l $(HANDOFF)/*
 
+# The project's own checks on the final databases, each beside the run that shows it failing on a bad input
+OWN_CHECKS = lane-check lane-check-bad top-floorplan-check top-floorplan-check-bad top-tm2-check top-tm2-check-bad \
+  xprop xprop-bad scan-sim-lane scan-sim-top scan-sim-bad shift-ir-lane shift-ir-top shift-ir-bad \
+  hold-buffer-area hold-buffer-area-bad flat-timing flat-timing-bad phase-spacing phase-spacing-bad
+
 # Every level from its sources to GDS, then the sign-off command and the project's own checks.
 # Each step runs even when an earlier check fails, so that one run lists every miss.
 signoff: handoff

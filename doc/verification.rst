@@ -95,3 +95,40 @@ Each survivor was examined, and none can be shown at the ports.
   reaches a live entry only with ten or more requests in a 12-entry queue. The
   top's occupancy count runs three entries ahead of the queue, because pops
   take three cycles to return, so a queue never holds more than nine.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim-lane`` and ``scan-sim-top`` simulate the final netlist of each
+level in Icarus (the top with the lane's netlist in its four copies), with
+run-time copies of the kit's cell and memory models. Each run traces every
+chain in the netlist from ``scan_in`` to ``scan_out``, then:
+
+* flushes every chain with zeros and a marker, and checks that the marker
+  arrives after exactly the traced number of flops,
+* loads random data, holds ``scan_en`` low for three ``clk`` cycles, pulses
+  ``clk`` once and unloads, and checks that no unloaded bit is unknown,
+* shifts random data through every chain for twice the longest chain and
+  compares every bit that leaves with the bit that entered,
+* checks the tester's rules at every edge: ``scan_en`` steady for three
+  ``clk`` cycles before a capture pulse, no ``clk`` pulse with ``scan_en``
+  high, and no memory port enabled on a clock edge while ``scan_en`` is high.
+
+The captured values are not compared with a model, so the run shows that the
+chains shift and capture, not what the logic computes in capture. The cell
+models get a 0.1 ns clock-to-output delay, without which flops on short
+branches of a tree update before the next flop samples them, and the memories
+start at zero, so the unknown check covers the logic and not the memory
+contents. The random-fill part is written as a VCD file that the shift IR
+check reads. ``make scan-sim-bad`` runs a spoiled lane netlist (a flop
+bypassed, a chain cut, a floating data input, a memory held enabled) and a
+capture with ``scan_en`` dropped one cycle early, and passes only if each of
+them fails on its own fault.
+
+Four-state reset check
+----------------------
+
+``make xprop`` elaborates the RTL in Yosys and simulates it in Icarus from an
+all-unknown state through both resets, and fails if any control output is
+unknown afterwards. ``make xprop-bad`` shows it failing with the resets left
+out.

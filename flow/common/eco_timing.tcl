@@ -17,9 +17,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Delay the clocks of gates whose enable still misses setup, then repair hold
+# Repair setup without rebuffering, delay the clocks of gates whose enable still misses setup, then repair hold
 # The new buffers' short nets go without parasitics until the block is routed again.
 remove_fillers
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 set ::gate_skew_extracted 1
 source $::env(COMMON_DIR)/gate_skew.tcl
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -repair_tns 100 -verbose
