@@ -123,7 +123,7 @@ lane-image:
 # Layout picture of the routed lane
 lane-image-routed:
 	cd $(LANE_WORK) && \
-	  IMAGE_ODB=$(LANE_RESULTS)/6_final.odb IMAGE_PNG=$(LANE_WORK)/iona_lane_routed.png QT_QPA_PLATFORM=offscreen \
+	  IMAGE_ODB=$(LANE_ECO_RESULTS)/6_final.odb IMAGE_PNG=$(LANE_WORK)/iona_lane_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash $(abspath flow/common/save_image.tcl)
 
 lane-clean:

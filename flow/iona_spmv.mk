@@ -101,7 +101,7 @@ top-views:
 # Layout picture of the latest placed or routed top
 top-image:
 	cd $(TOP_WORK) && \
-	  IMAGE_ODB=$(firstword $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb))) \
+	  IMAGE_ODB=$(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb))) \
 	  IMAGE_PNG=$(TOP_WORK)/iona_spmv.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash $(abspath flow/common/save_image.tcl)
 

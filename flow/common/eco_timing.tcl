@@ -18,14 +18,18 @@ report_worst_slack -min
 report_tns -min
 
 # Repair setup without rebuffering, delay the clocks of gates whose enable still misses setup, then repair hold
-# The new buffers' short nets go without parasitics until the block is routed again.
+# The new buffers' short nets go without parasitics until the block is routed again. The global router tracks
+# the edits, because the resizer's changes otherwise crash its callback on the routed database.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 set ::gate_skew_extracted 1
 source $::env(COMMON_DIR)/gate_skew.tcl
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
 # Route every signal net again
 # The detailed router stops with DRT-1010 on short non-orthogonal segments that it reads back from the routed
@@ -35,7 +39,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 repair_antennas -ratio_margin 10
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
