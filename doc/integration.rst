@@ -9,8 +9,10 @@ The port behaviour is in the interface document, and the build in the plan.
 Views
 -----
 
-``make`` builds the hand-off views of both levels under ``build/``. None of
-them is committed, because every one of them is generated.
+``make handoff`` builds the hand-off views of both levels from their final
+(repaired) databases into ``build/handoff/iona_lane`` and
+``build/handoff/iona_spmv``. None of them is committed, because every one of
+them is generated.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,8 @@ them is committed, because every one of them is generated.
    * - SPEF
      - per corner, from the routed database
    * - SDC
-     - ``flow/sdc/``, one file per mode
+     - one file per mode, written back by the timer from ``flow/sdc/`` on the
+       final layout, so that the port budgets hold the built tree's arrivals
 
 Placement and pins
 ------------------

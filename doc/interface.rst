@@ -597,9 +597,11 @@ functional clock and one of the five ``scan_clk`` phases. You hold the unused
 clock low. The shift phases rise 8 ns apart in a 40 ns period, phase 0 first.
 ``scan_en`` selects the scan input of every scan flop and enables every clock
 gate. Hold ``scan_en`` steady for three ``clk`` cycles before each capture
-pulse. While ``scan_en`` is high the memories are disabled. The reset
-synchronizers are bypassed in scan mode, so ``rst_n`` and ``hk_rst_n`` act
-directly.
+pulse. A capture pulses ``clk`` or ``hk_clk``, never both in one capture
+cycle, because registers cross between the two. While ``scan_en`` is high the
+memories are disabled. The reset synchronizers are bypassed in scan mode, so
+``rst_n`` and ``hk_rst_n`` act directly, and you hold both steady while you
+pulse the clocks.
 
 There are 32 chains. Chains 0 to 7 are in the top level. Chains 8 to 31 are in
 the four lanes, six each, lane 0 first. Each chain shifts its phase 4 flops

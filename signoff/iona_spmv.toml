@@ -50,3 +50,60 @@ sources.VDD = [["TopMetal2", 829.92, 6.0], ["TopMetal2", 2489.76, 6.0], ["TopMet
                ["TopMetal2", 829.92, 1570.26], ["TopMetal2", 2489.76, 1570.26], ["TopMetal2", 4149.60, 1570.26]]
 sources.VSS = [["TopMetal2", 829.92, 22.0], ["TopMetal2", 2489.76, 22.0], ["TopMetal2", 4149.60, 22.0],
                ["TopMetal2", 829.92, 1554.26], ["TopMetal2", 2489.76, 1554.26], ["TopMetal2", 4149.60, 1554.26]]
+
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["res_tkeep[0]", "res_tkeep[1]", "res_tkeep[2]", "res_tkeep[3]"]
+reason = "every result beat carries its lower word, so the low four keep bits are always high"
+
+[[allow]]
+what = "unread_input"
+names = ["host_data[56]", "host_data[57]", "host_data[58]"]
+reason = "reserved bits of the operation word, which the unit ignores"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.hk_to_core_req_reg", "u_reg_if.core_to_hk_ack_reg"]
+reason = "the register access's request and acknowledge toggles each cross in a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.hk_to_core_addr[*]_reg", "u_reg_if.hk_to_core_wdata[*]_reg", "u_reg_if.hk_to_core_we_reg"]
+reason = "held by the housekeeping side from before its request toggle until the acknowledge returns; the core takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.core_to_hk_rdata[*]_reg"]
+reason = "held by the core from before its acknowledge toggle until the next request; the housekeeping side takes it on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_reg", "u_hk_core_reset.stage1_reg", "u_hk_core_reset.stage2_reg"]
+reason = "rst_n is sampled by the core's two-stage synchronizer, and its copy on the housekeeping side is set asynchronously and released through two hk_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["hk_rst_n"]
+to = ["u_hk_reset_sync.stage1_reg", "u_hk_reset_sync.stage2_reg"]
+reason = "hk_rst_n clears its synchronizer asynchronously and is released through two hk_clk stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hk_rst_n"]
+modes = ["capture", "shift"]
+reason = "in scan mode the reset synchronizers and retiming registers are bypassed, so both resets reach the clear pins directly; the tester holds them steady while it pulses the clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_if.*", "u_hk_core_reset.*", "reg_rdata[*]_reg"]
+modes = ["capture", "shift"]
+reason = "a capture pulses clk or hk_clk, never both, so a register that crosses between them is steady while the other side captures"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "a lane's first chain flop takes its scan input only while scan_en is high, which functional use holds low"
