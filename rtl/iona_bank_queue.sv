@@ -138,21 +138,21 @@ module iona_bank_queue #(
   end
 
   // Check enable
-  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+  // The checks wait for a reset held four edges, because from power-up the synchronizers pass their start state first.
+  logic [2:0] reset_edges = 3'd0;
+  always_ff @(posedge clk) reset_edges <= (reset_edges == 3'd4) ? 3'd4 : (!rst_n ? reset_edges + 3'd1 : 3'd0);
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     32'(count) + 32'(writes) <= DEPTH)
     else $error("bank queue: %0d requests written into %0d of %0d entries", writes, count, DEPTH);
 
   for (genvar i = 0; i < 4; i++) begin : g_rank_check
-    a_rank_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    a_rank_range: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
       !write_valid[i] || 3'(write_rank[2*i +: 2]) < writes)
       else $error("bank queue: rank %0d of slot %0d beyond %0d requests", write_rank[2*i +: 2], i, writes);
 
     for (genvar k = i + 1; k < 4; k++) begin : g_pair
-      a_rank_unique: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      a_rank_unique: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
         !(write_valid[i] && write_valid[k] && write_rank[2*i +: 2] == write_rank[2*k +: 2]))
         else $error("bank queue: slots %0d and %0d share rank %0d", i, k, write_rank[2*i +: 2]);
     end

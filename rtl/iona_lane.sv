@@ -426,12 +426,12 @@ module iona_lane
   // Checks
 
   // Check enable
-  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) if (!reset_n) checks_on <= 1'b1;
+  // The checks wait for a reset held four edges, because from power-up the synchronizers pass their start state first.
+  logic [2:0] reset_edges = 3'd0;
+  always_ff @(posedge clk) reset_edges <= (reset_edges == 3'd4) ? 3'd4 : (!reset_n ? reset_edges + 3'd1 : 3'd0);
 
   // A scatter term leaves on the fourth edge after the top launched its slot
-  a_term_latency: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
+  a_term_latency: assert property (@(posedge clk) disable iff (!reset_n || reset_edges != 3'd4)
     term_valid == $past(slot_valid_q && slot_op_q == OP_SCATTER && !slot_drop_q, 3))
     else $error("lane: scatter term off its fixed latency");
 

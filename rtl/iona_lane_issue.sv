@@ -185,20 +185,20 @@ module iona_lane_issue
   end
 
   // Check enable
-  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+  // The checks wait for a reset held four edges, because from power-up the synchronizers pass their start state first.
+  logic [2:0] reset_edges = 3'd0;
+  always_ff @(posedge clk) reset_edges <= (reset_edges == 3'd4) ? 3'd4 : (!rst_n ? reset_edges + 3'd1 : 3'd0);
 
   // Checks
-  a_slot_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_slot_room: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !(store && count == 6'(SLOTS) && !(head_free && !storage_empty)))
     else $error("lane issue: more than %0d slots waiting", SLOTS);
 
-  a_one_operand: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_one_operand: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !(issued_valid && scatter_slot))
     else $error("lane issue: scatter slot met an issued slot at the multiplier");
 
-  a_one_retire: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_one_retire: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !(arrival_retire && multiplier_retire))
     else $error("lane issue: two retires in one cycle");
 

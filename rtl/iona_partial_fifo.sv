@@ -131,24 +131,24 @@ module iona_partial_fifo
   end
 
   // Check enable
-  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+  // The checks wait for a reset held four edges, because from power-up the synchronizers pass their start state first.
+  logic [2:0] reset_edges = 3'd0;
+  always_ff @(posedge clk) reset_edges <= (reset_edges == 3'd4) ? 3'd4 : (!rst_n ? reset_edges + 3'd1 : 3'd0);
 
   // Checks
-  a_single_push: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_single_push: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !(sum_valid && drain_valid))
     else $error("partial FIFO: sum and drain pushed in one cycle");
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !(push && !send && count == COUNT_BITS'(DEPTH)))
     else $error("partial FIFO: push into a full FIFO");
 
-  a_reserved_covers: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_reserved_covers: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     reserved >= count && reserved <= COUNT_BITS'(DEPTH))
     else $error("partial FIFO: reservations %0d against %0d entries", reserved, count);
 
-  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !(credit && !send && credits == CREDIT_BITS'(PART_CREDITS)))
     else $error("partial FIFO: credit returned beyond %0d", PART_CREDITS);
 

@@ -60,30 +60,30 @@ module iona_reorder
   assign read_data  = data[read_tag];
 
   // Check enable
-  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+  // The checks wait for a reset held four edges, because from power-up the synchronizers pass their start state first.
+  logic [2:0] reset_edges = 3'd0;
+  always_ff @(posedge clk) reset_edges <= (reset_edges == 3'd4) ? 3'd4 : (!rst_n ? reset_edges + 3'd1 : 3'd0);
 
   // Checks
   for (genvar b = 0; b < X_BANKS; b++) begin : g_check
     // gather edges 6 to 7: the pin register's return is in the buffer one edge later
-    a_write_edge: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    a_write_edge: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
       !$past(write_valid[b])
       || (valid[$past(write_tag[5*b +: 5])] && data[$past(write_tag[5*b +: 5])] == $past(write_data[16*b +: 16])))
       else $error("reorder: return of bank %0d not written on the next edge", b);
 
-    a_entry_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    a_entry_free: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
       !(write_valid[b] && valid[write_tag[5*b +: 5]]))
       else $error("reorder: return of bank %0d to tag %0d, which is still full", b, write_tag[5*b +: 5]);
 
     for (genvar k = b + 1; k < X_BANKS; k++) begin : g_pair
-      a_one_per_tag: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      a_one_per_tag: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
         !(write_valid[b] && write_valid[k] && write_tag[5*b +: 5] == write_tag[5*k +: 5]))
         else $error("reorder: banks %0d and %0d return to one tag", b, k);
     end
   end
 
-  a_take_filled: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_take_filled: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !read_take || read_valid)
     else $error("reorder: head took tag %0d before its return", read_tag);
 

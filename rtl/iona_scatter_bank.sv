@@ -195,16 +195,16 @@ module iona_scatter_bank (
   end
 
   // Check enable
-  // The checks wait for the first reset, because from power-up the synchronized reset takes two edges to assert.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+  // The checks wait for a reset held four edges, because from power-up the synchronizers pass their start state first.
+  logic [2:0] reset_edges = 3'd0;
+  always_ff @(posedge clk) reset_edges <= (reset_edges == 3'd4) ? 3'd4 : (!rst_n ? reset_edges + 3'd1 : 3'd0);
 
   // Checks
-  a_term_every_cycle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_term_every_cycle: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !(head_valid && !head_drain && !take))
     else $error("scatter bank: term refused");
 
-  a_five_edges: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_five_edges: assert property (@(posedge clk) disable iff (!rst_n || reset_edges != 3'd4)
     !$past(take, 4) || (write_valid && write_pair.address == $past(head_address, 4)))
     else $error("scatter bank: read-add-write longer than five edges");
 
