@@ -520,11 +520,11 @@ Floorplan
 Lane partition
 ~~~~~~~~~~~~~~
 
-The lane is 1,209.60 by 1,016.82 um, 2,520 pitches of 0.48 um by 269 rows of
-3.78 um, with a core of 1,200.00 by 1,009.26 um. It is sized from the scan
-netlist at depth 12: 416,000 um2 of standard cells with 20% growth for the
-clock tree and repair (19% was measured from the scan netlist to the routed
-lane), plus 241,269 um2 of SRAM, at 56%. The routed lane measured 55.7%.
+The lane is 1,209.60 by 1,020.60 um, 2,520 pitches of 0.48 um by 270 rows of
+3.78 um, with a core of 1,200.00 by 1,013.04 um. It is sized from the scan
+netlist at depth 12: the standard-cell area with 20% growth for the clock tree
+and repair, plus 241,269 um2 of SRAM, at 56%. The routed and repaired lane
+measured 56.0% (439,440 um2 of standard cells).
 
 The three SRAMs stand in a row along the south edge, turned MX so that their
 pins face north: x bank 0 at x = 4.80 um, x bank 1 at 262.08 um and the scatter
@@ -543,7 +543,7 @@ join their Metal4 supply pins.
 Top level
 ~~~~~~~~~
 
-The die is 4,979.52 by 1,576.26 um. The four lane copies sit at y = 30.24 um
+The die is 4,979.52 by 1,580.04 um. The four lane copies sit at y = 30.24 um
 and x = 40.32, 1,270.08, 2,499.84 and 3,729.60 um, in orientations R0, MY, R0
 and MY, with channels of 20.16 um (42 pitches), so that every copy's pins land
 on the top's tracks. The top's logic fills a strip of 132 rows (499 um) north

@@ -69,6 +69,23 @@ follows the table.
      - 0
      - not read out
 
+   * - lane, rebuilt, repaired, sign-off
+     - routed, GDS, signoff PASS
+     - +0.827
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 439,440 um2, 56.0%
+   * - top, tree rebuilt, repaired
+     - routed, GDS, signoff
+     - -0.441
+     - -4.30
+     - -0.060 (func), -0.327 (shift)
+     - 0
+     - see its record
+     - 710,876 um2 (cells)
+
 Records
 -------
 
@@ -80,3 +97,7 @@ Records
    lane_route_first
    top_route_first
    lane_signoff_first
+   lane_signoff_full
+   lane_signoff_pass
+   top_tree_shift
+   top_signoff

@@ -11,54 +11,58 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 
 ![Top level routed, with the four lane partitions as abstracts](runs/iona_spmv_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The lane partition
-passes `signoff`'s timing (all three modes, slow, typical and fast corners),
-equivalence, structure, placement, routing, antennas, power, IR drop, DRC and
-LVS groups, with one clock buffer over the fanout limit still open. The top
-level is routed to GDS with 0 router violations and 30 ps of setup still
-missing in the flow's report, and it has had no `signoff` run beyond
-`--early`. Every open item is listed in
-`signoff/pending`. A `make signoff` target that rebuilds both levels and runs
-the command with the project's own scripts, and targets that collect the
-hand-off views, are not written yet; the stage targets below build everything
-that exists. The lane's figures come from the sign-off run in
-`runs/lane_signoff_first.rst` (sources of commit 75f7e80, before its clock
-split), the top's from `runs/top_route_first.rst` (commit 4e746e5), and the
-bench figures from CI on the latest commit.
+**Status: not signed off.** The lane partition passes a whole `signoff` run
+(SIGNOFF PASS, `runs/lane_signoff_pass.rst`). The top level is routed to GDS
+and repaired, and its whole `signoff` run still fails on setup and hold in
+places, on clock-pin slew and port skew in capture, and on three electrical
+limits. Every miss is listed with its figure in `signoff/pending`, and the
+top's runs are recorded in `runs/`.
+
+**RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
+change needs a reason from a report, a review or a failing test. The routed
+lane was synthesized from the RTL of commit 159bcfe. The two commits differ
+only in when the RTL checks start, which adds no logic, and sign-off's `rtl`
+check proves the routed lane against the frozen RTL. A rebuild from the frozen
+commit synthesizes a different but equal netlist.
 
 ## Targets and results
 
-| Target | Specification | Lane partition | Top level | Source |
-|---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.859 ns | -0.03 ns (routed, open) | lane: `signoff` timing; top: flow report |
-| Hold, fast corner, every mode | 0 ns | +0.040 ns | not read out (open) | as above |
-| Modes closed | func, shift, capture | all three, both corners | not run | `signoff` timing |
-| Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | | bench `test=random_mac` |
-| Instances (estimate) | 15,000 lane, 12,000 top | 22,669 placed cells | 32,455 placed cells | `signoff` placement; top flow |
-| Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 685 or 686 | stitch reports |
-| Partition utilization | 56% | 55.9% | | `signoff` placement |
-| Channels between partitions | at most 30 um | | 20.16 um | top floorplan |
-| Static IR drop, functional | 0.5% lane, 1.1% top | 0.044% (0.53 mV) | not run | `signoff` ir |
-| Static IR drop, shift | 0.625% lane, 1.375% top | not run | not run | |
-| Hold buffers | under 10% of cell area | 2.69% | not measured | lane flow report |
-| DRC and LVS | clean | clean | not run | `signoff` drc, lvs |
-| Gather round trip | at most 8 cycles | 7 edges, asserted | | RTL assertions in every bench run |
-| Scatter read-add-write | at most 6 cycles | 5 edges, asserted | | RTL assertions in every bench run |
+| Target | Specification | Lane partition | Top level |
+|---|---|---|---|
+| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.827 ns | @TOP_SETUP@ |
+| Hold, every mode and corner | 0 ns | +0.019 ns (fast) | @TOP_HOLD@ |
+| Modes closed | func, shift, capture | all three, slow, typical and fast | @TOP_MODES@ |
+| Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | |
+| Instances (estimate) | 15,000 lane, 12,000 top | 22,993 placed cells | @TOP_CELLS@ |
+| Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 685 or 686 |
+| Phase spacing at the flops | at least 6 ns | 6.807 ns | 6.449 ns, 6.238 ns flat |
+| Partition utilization | 56% | 56.0% | |
+| Channels between partitions | at most 30 um | | 20.16 um |
+| Static IR drop, functional | 0.5% lane, 1.1% top | 0.056% (0.68 mV) | @TOP_IR@ |
+| Static IR drop, shift | 0.625% lane, 1.375% top | 0.051% (0.61 mV) | 0.609% (7.31 mV) |
+| Hold buffers | under 10% of cell area | 3.46% | 4.49% |
+| Clock-pin slew, typical | at most 150 ps | 109 ps | @TOP_SLEW@ |
+| DRC and LVS | clean | clean | @TOP_DECKS@ |
+| Flat timing across both levels | no negative slack | | fails, see `signoff/pending` |
+
+The lane's figures are from its sign-off run, the top's from
+`runs/top_signoff.rst`. Phase spacing, shift IR drop and hold-buffer area come
+from the project's own checks below, on the same databases.
 
 The bank queue depth is 12, not the planned 16 (see the plan's sizing
-section). Both levels are over the instance estimates. In the lane, 523 shared
-tie cells hold the reset pins of flops that need no reset (the kit has no flop
+section). Both levels are over the instance estimates. In the lane, shared tie
+cells hold the reset pins of flops that need no reset (the kit has no flop
 without one), and repair and the five clock trees add the rest. The top has
-about 5,480 flops against an estimate of 4,000, and its routed count includes
-2,748 antenna diodes at the partition boundaries and 1,079 hold delay cells.
+about 5,480 flops against an estimate of 4,000, and its count includes the
+antenna diodes at the partition boundaries and the hold buffers.
 
 ## Using the repository
 
 The repository needs the machine's EDA tools on `PATH`: OpenROAD-flow-scripts
-(`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, the IHP SG13G2 PDK in
-`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
-`make model` also needs Rumur (Debian package `rumur`), and the tests need
-pytest (Debian package `python3-pytest`).
+(`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, Icarus Verilog, the IHP
+SG13G2 PDK in `$PDK_ROOT`, and the `signoff` command, which is the project's
+sign-off. `make model` also needs Rumur (Debian package `rumur`), and the tests
+need pytest (Debian package `python3-pytest`).
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -67,27 +71,47 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests, checks that the committed bench cases
 equal what `tests/gen_cases.py` writes, runs the four-state reset check (and
 shows it failing without a reset), runs `signoff` on the bench, its coverage
-and its mutants at both levels, carries the lane through global placement, holds it to
-the floorplan and scan targets (and shows that check failing on a spoiled
-copy), and runs `signoff run --early` at both levels.
+and its mutants at both levels, carries the lane through global placement,
+holds it to the floorplan and scan targets (and shows that check failing on a
+spoiled copy), and runs `signoff run --early` at both levels.
+
+`make signoff` rebuilds both levels from the sources to GDS, with the
+routed-database repair stage, writes the hand-off views, runs `signoff` on
+both levels and then the project's own checks. It takes several hours.
 
 | Target | What it does |
 |---|---|
-| `make cases` | regenerates `tests/cases/` from the reference model |
-| `make model` | runs the Murphi models (outside CI) |
-| `make xprop` | four-state reset check in Icarus |
-| `make lane-place`, `lane-cts`, `lane-route`, `lane-gds`, `lane-views` | the lane partition stage by stage, each from the database of the stage before |
-| `make top-lane-views`, `top-place`, `top-cts`, `top-route-global`, `top-route`, `top-gds` | the top level stage by stage, on the lane's views |
+| `make signoff` | both levels to GDS, `signoff` at both levels, and every own check |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, in `build/handoff/` |
+| `make lane-build`, `top-build` | one level from its sources to its repaired database and views |
+| `make lane-place`, `lane-cts`, `lane-route`, `lane-gds`, `lane-eco`, `lane-views` | the lane stage by stage, each from the database of the stage before |
+| `make top-lane-views`, `top-place`, `top-cts`, `top-route-global`, `top-route`, `top-gds`, `top-eco`, `top-views` | the top stage by stage, on the lane's views |
+| `make top-stage-modes` | slack and clock spread of a saved top stage in every mode |
+| `make cases`, `model`, `xprop` | bench cases, Murphi models (outside CI), four-state reset check |
+
+The project's own checks, each with a `-bad` target that runs it on a spoiled
+input and passes only when the check fails:
+
+| Target | What it checks |
+|---|---|
+| `scan-sim-lane`, `scan-sim-top` | flush, capture and random fill of every chain of the final netlists, the `scan_en` rule, no memory enabled in shift |
+| `shift-ir-lane`, `shift-ir-top` | static IR drop in shift from the random-fill activity |
+| `flat-timing` | both levels' netlists and parasitics in one timer session, every mode, slow and fast |
+| `phase-spacing` | spacing of the five shift phases at the flops |
+| `hold-buffer-area` | hold buffers against cell area at both levels |
+| `top-floorplan-check`, `lane-check` | partition row, orientations, channels, pin sides, utilization, chains |
+| `top-tm2-check` | TopMetal2 spacing of wide parallel lines |
 
 Make `build/` a link to a folder outside the checkout before long runs.
 
 ## Documents
 
-- `doc/interface.rst`: the ports, host words, operations, errors, registers and
-  resets, as you verify them.
+- `doc/interface.rst`: the ports, host words, operations, errors, registers,
+  resets and scan, as you verify them.
 - `doc/plan.rst`: how the unit is built, its floorplan, clocking and sizing.
 - `doc/design_review.rst`: faults found in the plan, their fixes and tests.
 - `doc/models.rst`: the protocol models and what they decided.
-- `doc/verification.rst`: bench runs, coverage and mutants.
+- `doc/verification.rst`: bench runs, coverage, mutants and the scan
+  simulation.
 - `doc/integration.rst`: what the chip needs around the block.
 - `runs/index.rst`: the table of implementation runs and their records.
