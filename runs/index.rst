@@ -83,8 +83,8 @@ follows the table.
      - -4.30
      - -0.060 (func), -0.327 (shift)
      - 0
-     - see its record
-     - 710,876 um2 (cells)
+     - 0
+     - 710,876 um2, 33,571 cells
 
 Records
 -------

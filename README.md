@@ -29,20 +29,20 @@ commit synthesizes a different but equal netlist.
 
 | Target | Specification | Lane partition | Top level |
 |---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.827 ns | @TOP_SETUP@ |
-| Hold, every mode and corner | 0 ns | +0.019 ns (fast) | @TOP_HOLD@ |
-| Modes closed | func, shift, capture | all three, slow, typical and fast | @TOP_MODES@ |
+| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.827 ns | -0.441 ns on 15 endpoints (open) |
+| Hold, every mode and corner | 0 ns | +0.019 ns (fast) | -0.060 ns (func, fast), -0.327 ns (shift, slow), open |
+| Modes closed | func, shift, capture | all three, slow, typical and fast | none closed |
 | Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | |
-| Instances (estimate) | 15,000 lane, 12,000 top | 22,993 placed cells | @TOP_CELLS@ |
+| Instances (estimate) | 15,000 lane, 12,000 top | 22,993 placed cells | 33,571 placed cells |
 | Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 685 or 686 |
 | Phase spacing at the flops | at least 6 ns | 6.807 ns | 6.449 ns, 6.238 ns flat |
 | Partition utilization | 56% | 56.0% | |
 | Channels between partitions | at most 30 um | | 20.16 um |
-| Static IR drop, functional | 0.5% lane, 1.1% top | 0.056% (0.68 mV) | @TOP_IR@ |
+| Static IR drop, functional | 0.5% lane, 1.1% top | 0.056% (0.68 mV) | 0.526% (6.31 mV) |
 | Static IR drop, shift | 0.625% lane, 1.375% top | 0.051% (0.61 mV) | 0.609% (7.31 mV) |
 | Hold buffers | under 10% of cell area | 3.46% | 4.49% |
-| Clock-pin slew, typical | at most 150 ps | 109 ps | @TOP_SLEW@ |
-| DRC and LVS | clean | clean | @TOP_DECKS@ |
+| Clock-pin slew, typical | at most 150 ps | 109 ps | 313.7 ps on 27 pins (open) |
+| DRC and LVS | clean | clean | clean |
 | Flat timing across both levels | no negative slack | | fails, see `signoff/pending` |
 
 The lane's figures are from its sign-off run, the top's from
