@@ -6,6 +6,11 @@ first reset (commit 159bcfe), routed, and given the routed-database repair
 stage (``make lane-eco``). Its first whole ``signoff`` run on that database,
 with ``--record`` and six jobs, passed every check in 13 minutes.
 
+The RTL was then frozen at commit cf97c0f, whose lane checks wait for a reset
+held four edges. A second whole run on the same database and the frozen RTL,
+with ``--record``, passed again with the same figures, its ``rtl`` check
+proving the routed netlist against the frozen RTL.
+
 Result
 ------
 
