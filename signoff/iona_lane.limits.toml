@@ -28,3 +28,8 @@ name = ["scan_clk*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 56% utilization gives 1,209.60 x 1,020.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 1234518
