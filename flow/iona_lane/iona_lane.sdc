@@ -5,7 +5,10 @@ source $::env(PROJECT_DIR)/flow/sdc/iona_lane_func.sdc
 # Time scan_en as in capture mode instead of holding it at 0, so that the flow buffers its net to every
 # scan flop, clock gate and memory enable, and repairs hold on the shift paths.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$outside -max 16.0 [get_ports scan_en]
+# The tester's three-cycle window for scan_en is shared between the levels: the top takes 2.5 ns of it to
+# bring scan_en from its port to this pin, counted against this lane's mean clock arrival, so the edge
+# arrives here 18.5 ns after the lane's mean arrival and the lane keeps 6.91 ns for its own distribution.
+set_input_delay {*}$outside -max 18.5 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 # Give scan_en three core cycles for setup, because the tester holds it steady for three clk cycles
 # before each capture pulse.

@@ -19,7 +19,10 @@ source $sdc_dir/iona_electrical.sdc
 source $sdc_dir/iona_lane_ports.sdc
 
 # Scan enable
-set_input_delay {*}$outside -max 16.0 [get_ports scan_en]
+# The tester's three-cycle window for scan_en is shared between the levels: the top takes 2.5 ns of it to
+# bring scan_en from its port to this pin, counted against this lane's mean clock arrival, so the edge
+# arrives here 18.5 ns after the lane's mean arrival and the lane keeps 6.91 ns for its own distribution.
+set_input_delay {*}$outside -max 18.5 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # Give scan_en three core cycles for setup, because the tester holds scan_en steady for three clk cycles
