@@ -46,55 +46,165 @@ Bench runs
      - register map, reset values, ``HOLD``, ``STATUS``
    * - ``test=core_reset``, ``test=hk_reset``, ``test=both_reset``
      - each reset alone and both together in mid-traffic, at their minimum
-       length, and the first access after each
+       length, and the first access after each; ``test=both_reset`` ends
+       with a scan session
    * - ``test=reg_reset``
      - a core reset in each core cycle of register reads and writes
    * - ``test=random``
      - random operations with errors
 
-The concurrent assertions in the RTL run in every bench run. They cover the
-gather round trip (edges 0 to 5 at the top, 6 to 7 in the lane), the scatter
-read-add-write (at most five edges from queue head to the macro's write, one
-term a cycle), the scatter term latency between lane and top, and the queue
-and count bounds.
+The concurrent assertions in the RTL run in every bench run, except during
+the scan session below. They cover the gather round trip (edges 0 to 5 at the
+top, 6 to 7 in the lane), the scatter read-add-write (at most five edges from
+queue head to the macro's write, one term a cycle), the scatter term latency
+between lane and top, and the queue and count bounds.
+
+Scan session
+~~~~~~~~~~~~
+
+The last segment of ``test=both_reset`` checks that shift leaves the memories
+alone. With the unit idle, the bench stops ``clk`` and ``hk_clk`` low, raises
+``scan_mode`` and ``scan_en``, and pulses the five shift phases for 64 periods
+(rising 8 ns apart, 4 ns wide) with random ``scan_in``. Throughout the shift
+the host port offers a one-beat ``LOAD_X`` and the stream port offers its
+beat, which writes one index on each odd x bank, so the second bank of every
+lane is addressed. The bench then leaves scan mode as a tester does: both
+resets are asserted between pulses, ``scan_en`` is low for three ``clk``
+cycles, three capture pulses go to ``clk`` and then three to ``hk_clk``,
+``scan_mode`` falls, and both resets are released at their minimum length
+with the clocks running. A ``GATHER`` of the four indices and a full check of
+x and z must then return the values from before the session, because the
+memories are disabled while ``scan_en`` is high and both resets keep x and z.
+
+In the RTL the shift pulses clock every register with its functional input,
+so the offered ``LOAD_X`` reaches the x banks and only the memory enable gate
+keeps it out of the macros. In a netlist the scan flops ignore the ports. The
+bench turns the design's assertions off from the start of the session until
+the resets are released, because in a netlist simulation the shifting flops
+give the neighbouring level inputs that no functional transfer makes. The run
+passes on the synthesized and final netlists of both levels as the gate
+simulation builds them (the top with RTL lanes, and the lane inside the RTL
+top), from three random starts and from all ones.
+
+With the gate removed from a copy of ``iona_sram_x`` (``memory_enable =
+enable``), the run fails: the ``GATHER`` after the session returns the four
+offered values, and the x check fails.
 
 Coverage and mutants
 --------------------
 
 ``signoff`` measures line and branch coverage and draws mutants from the RTL
-as Yosys reads it. The figures below are from ``signoff run --only
-coverage,mutants`` on the commit that added the result-rate bound.
+as Yosys reads it, 30 over all modules and 20 more in control logic. The
+figures below come from these two runs, each with ``-j 4``:
+
+* ``signoff run signoff/iona_spmv.toml --only bench,coverage,mutants --out
+  build/verify/top_mut``
+* ``signoff run signoff/iona_lane.toml --only bench,coverage,mutants --out
+  build/verify/lane_mut``
+
+The rows marked before are the same commands on the testbench without the
+scan session (``build/verify/top_before`` and ``build/verify/lane_before``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 16 22 22 24
 
    * - Level
+     - Testbench
      - Lines, branches
      - Mutants, all
      - Mutants, control
    * - ``iona_spmv``
-     - 99.6%, 98.8%
+     - before
+     - 99.6%, 98.0%
      - 27 of 30
      - 20 of 20
-   * - ``iona_lane``
-     - 100%, 99.4%
+   * - ``iona_spmv``
+     - now
+     - 99.6%, 98.6%
      - 28 of 30
      - 20 of 20
+   * - ``iona_lane``
+     - before
+     - 100%, 96.4%
+     - 28 of 30
+     - 20 of 20
+   * - ``iona_lane``
+     - now
+     - 100%, 96.9%
+     - 29 of 30
+     - 20 of 20
 
-Each survivor was examined, and none can be shown at the ports.
+The scan session catches the memory enable gate of ``iona_sram_x`` at both
+levels (``u_lane1.g_x[1]`` in the top's draw, ``g_x[1]`` in the lane's), and
+its scan mode reaches the reset bypass of the synchronizers, which raises the
+branch figures. The branches still missed are the arm of the assertion-enable
+counters that clears them after a reset shorter than four edges, and the
+carries of the ``DROPPED`` and ``OPS_DONE`` counters.
 
-* The ``sreq_addr`` pin register's hold value stuck at 1 (``iona_lane``): every
-  reader is gated by the valid bit, which is high only in the cycle after a
-  load, so the mutant is equivalent. The tool's proof did not finish.
-* ``~scan_en`` stuck in the memory-enable gate of ``iona_sram_x`` and
-  ``iona_sram_z``: it shows only with ``scan_en`` high during traffic, which no
-  functional test can drive, because every scan flop of the netlist would then
-  shift. The scan shift simulation covers the memory enables in shift.
-* A queue way's valid stuck at 1 in ``iona_bank_queue``: the extra write
-  reaches a live entry only with ten or more requests in a 12-entry queue. The
-  top's occupancy count runs three entries ahead of the queue, because pops
-  take three cycles to return, so a queue never holds more than nine.
+Three survivors remain. None of them can be shown at the ports.
+
+* ``iona_spmv``: the hold value of ``sreq_addr_q[6]`` stuck at 1 in
+  ``u_lane2``. The pin register feeds only the scatter queue's write entries,
+  and the queue takes an entry only with its valid bit, which is high only in
+  the cycle after a load. The mutant is proved equivalent. See the proof
+  below.
+* ``iona_spmv``: ``~scan_en`` stuck at 1 in the read enable of
+  ``iona_sram_z`` in ``u_lane3``. The write enable keeps its gate, and the
+  reset that ends a scan session discards whatever a read during shift
+  returned, so only the read current changes, which no bench can measure.
+  The memory watch of the scan shift simulation covers this gate on the
+  netlist.
+* ``iona_lane``: a write way's valid stuck at 1 in the queue of ``g_x[1]``.
+  The way then writes a zero entry at its place past the tail in every
+  cycle, which reaches a live entry only when the queue holds ten or more
+  requests. An x queue takes a request in every cycle in which it holds one,
+  and the top's occupancy count also holds the requests on their way to the
+  queue and the pops that it has not yet seen, which keeps a 12-entry queue
+  at nine or fewer. A monitor in a scratch copy of the bench saw at most nine in any
+  x queue over all twelve runs. The mutant leaves the queue's count alone, so
+  a check of the fill bound would not catch it either. The bench cannot carry
+  a check into the lane, because ``signoff``'s design check rejects a
+  ``bind`` in the bench as reaching inside the design, and the RTL is frozen.
+
+Equivalence of the ``sreq_addr_q`` mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof compares ``iona_lane`` with a copy that holds 1 in
+``sreq_addr_q[6]`` whenever no scatter request arrives. Both are read with
+``read_slang``, flattened and joined in a Yosys miter, and SymbiYosys proves
+the miter with ``abc pdr``. The macros are cut out: their inputs are compared
+as outputs, and their outputs are inputs shared by both copies. The proof
+covers functional mode (``scan_mode`` and ``scan_clk`` low, so that every
+register is on ``clk``), with ``scan_en`` free, from a start of zeros. The
+SymbiYosys files and logs are in ``build/verify/equiv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Proof
+     - Scope
+     - Outcome
+   * - whole lane
+     - every lane output and macro input
+     - undecided, ``abc pdr`` stopped at its limit of 3,300 s of CPU in
+       frame 8
+   * - lane cut at the scatter queue
+     - the queue's ``head_valid``, ``head_entry`` and ``pop``, with its
+       ``head_ready`` a free input shared by both copies
+     - proved, 21 s of CPU
+   * - the cut proof with the loaded value spoiled (bit 6 forced to 1 on
+       every load)
+     - as above
+     - fails, counterexample at step 3
+
+The cut proof is enough, because ``sreq_addr_q`` reaches the rest of the lane
+only through the scatter queue's outputs, and the cut design keeps everything
+that feeds the queue except ``head_ready``, which comes from the scatter bank.
+The mutant is therefore equivalent in functional mode. Scan mode is not
+covered by the proof, but there ``sreq_valid_q`` and ``sreq_addr_q`` still
+share one phase clock, so the same argument holds.
 
 Scan shift simulation
 ---------------------

@@ -29,6 +29,8 @@ module iona_spmv_tb;
   localparam logic [7:0] COMMAND_FIRST_HOST = 8'h20;
   localparam logic [7:0] COMMAND_TIMING     = 8'h21;
   localparam logic [7:0] COMMAND_BOUND      = 8'h22;
+  localparam logic [7:0] COMMAND_SCAN_BEAT  = 8'h23;
+  localparam logic [7:0] COMMAND_SCAN       = 8'h24;
 
   // figures and timing measurements
   localparam logic [7:0] FIGURE_WORKLOAD    = 8'd0;
@@ -57,6 +59,7 @@ module iona_spmv_tb;
   localparam int EFFECT_EDGES      = 3;
   localparam int RELEASE_EDGES     = 4;
   localparam int HK_RELEASE_EDGES  = 2;
+  localparam int CAPTURE_PULSES    = 3;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -64,6 +67,8 @@ module iona_spmv_tb;
   logic rst_n = 1'b1;
   logic hk_rst_n = 1'b1;
   real period_ns = 8.47;
+  bit  clk_running = 1'b1;
+  bit  hk_running = 1'b1;
 
   // ports
   logic                   nz_tvalid = 1'b0;
@@ -90,23 +95,28 @@ module iona_spmv_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // functional inputs that a scan session holds on the ports while it shifts
+  bit                     scan_busy = 1'b0;
+  logic [63:0]            scan_word = '0;
+  logic [127:0]           scan_beat = '0;
+
   iona_spmv dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .hk_clk     (hk_clk),
     .hk_rst_n   (hk_rst_n),
-    .nz_tvalid  (nz_tvalid),
+    .nz_tvalid  (nz_tvalid | scan_busy),
     .nz_tready  (nz_tready),
-    .nz_tdata   (nz_tdata),
-    .nz_tlast   (nz_tlast),
+    .nz_tdata   (scan_busy ? scan_beat : nz_tdata),
+    .nz_tlast   (nz_tlast | scan_busy),
     .res_tvalid (res_tvalid),
     .res_tready (res_tready),
     .res_tdata  (res_tdata),
     .res_tkeep  (res_tkeep),
     .res_tlast  (res_tlast),
-    .host_valid (host_valid),
+    .host_valid (host_valid | scan_busy),
     .host_ready (host_ready),
-    .host_data  (host_data),
+    .host_data  (scan_busy ? scan_word : host_data),
     .reg_req    (reg_req),
     .reg_ack    (reg_ack),
     .reg_we     (reg_we),
@@ -245,7 +255,9 @@ module iona_spmv_tb;
     end
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk_running) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -253,7 +265,9 @@ module iona_spmv_tb;
     #(1.3);
     forever begin
       #(HK_HALF_PERIOD_PS * 1ps);
-      hk_clk = ~hk_clk;
+      if (hk_running) begin
+        hk_clk = ~hk_clk;
+      end
     end
   end
 
@@ -418,7 +432,7 @@ module iona_spmv_tb;
         started = 1'b1;
       end
     end
-    if (started && scan_out !== '0) begin
+    if (started && !scan_mode && scan_out !== '0) begin
       fail($sformatf("scan_out %h with scan_mode low", scan_out));
     end
   end
@@ -663,6 +677,81 @@ module iona_spmv_tb;
     end else if (!housekeeping) begin
       fail($sformatf("access to 0x%02h around a core reset was never acknowledged", address));
     end
+  endtask
+
+  // Shift with the functional clocks stopped while the ports offer an operation that would write x if the
+  // memories were enabled, then leave scan mode through both resets as a tester does.
+  task automatic scan_session(input logic [63:0] word, input int periods);
+    logic [31:0] pattern;
+    pattern = 32'h5CA9_1E55;
+
+    // The design's assertions check functional traffic. In a netlist simulation the shifting flops feed the
+    // levels around them inputs that no functional transfer makes, so the assertions are off until the
+    // resets are released.
+    $assertoff;
+
+    // Stop both clocks low
+    @(negedge clk);
+    clk_running = 1'b0;
+    @(negedge hk_clk);
+    hk_running = 1'b0;
+    #(period_ns);
+
+    // Enter shift with the ports busy
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    scan_word = word;
+    scan_busy = 1'b1;
+    #(period_ns);
+
+    // Pulse the five phases 8 ns apart in each 40 ns period
+    for (int period = 0; period < periods; period++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        scan_clk[phase] = 1'b1;
+        #(4.0);
+        scan_clk[phase] = 1'b0;
+        #(2.0);
+        if (phase == PHASES - 1) begin
+          pattern = next_random(pattern);
+          scan_in = pattern;
+        end
+        #(2.0);
+      end
+    end
+
+    // Assert both resets between pulses, then drop scan_en and release the ports
+    rst_n = 1'b0;
+    hk_rst_n = 1'b0;
+    discard_results = 1'b1;
+    #(period_ns);
+    scan_en = 1'b0;
+    scan_busy = 1'b0;
+    scan_in = '0;
+
+    // Hold scan_en low for three clk cycles, then capture on clk and on hk_clk in turn
+    #(3.0 * period_ns);
+    repeat (CAPTURE_PULSES) begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+    repeat (CAPTURE_PULSES) begin
+      hk_clk = 1'b1;
+      #(HK_HALF_PERIOD_PS * 1ps);
+      hk_clk = 1'b0;
+      #(HK_HALF_PERIOD_PS * 1ps);
+    end
+    scan_mode = 1'b0;
+
+    // Restart the clocks with both resets held, and release them as after power-up
+    clk_running = 1'b1;
+    hk_running = 1'b1;
+    core_reset_cycle = cycle;
+    hk_reset_time = $realtime;
+    reset_off(1'b1, 1'b0);
+    reset_off(1'b0, 1'b1);
+    $asserton;
   endtask
 
   // Wait until every released word, beat and result has gone through
@@ -936,6 +1025,12 @@ module iona_spmv_tb;
           end else begin
             $display("[%0d] first host word taken on clk edge %0d after rst_n rose", cycle, first_host_delay);
           end
+        end
+        COMMAND_SCAN_BEAT: begin
+          scan_beat = command[127:0];
+        end
+        COMMAND_SCAN: begin
+          scan_session(command[63:0], int'(command[79:64]));
         end
         COMMAND_END: begin
           finished = 1'b1;

@@ -44,6 +44,8 @@ END = 0x1F
 FIRST_HOST = 0x20
 TIMING = 0x21
 BOUND = 0x22
+SCAN_BEAT = 0x23
+SCAN = 0x24
 
 FIGURE_WORKLOAD = 0
 FIGURE_RANDOM_MAC = 1
@@ -72,6 +74,7 @@ HOT_BANK_BEATS = 200
 MAX_REPEAT = 1 << 16
 CORE_RESET_CYCLES = 4
 HK_RESET_CYCLES = 3
+SCAN_PERIODS = 64
 
 
 # operations as (host words, beats)
@@ -285,6 +288,18 @@ class Case:
         self.reset_on(housekeeping=True)
         self.reset_off(housekeeping=True)
         self.model.hk_reset()
+
+    def scan_session(self, operation, periods=SCAN_PERIODS):
+        """Shift with the clocks stopped while the ports offer a one-beat operation, then leave scan mode through
+        both resets. The memories are disabled while scan_en is high, so x and z keep every entry."""
+        words, beats = operation
+        assert len(words) == 1 and len(beats) == 1 and beats[0][1]
+        self.command(SCAN_BEAT, beats[0][0])
+        self.command(SCAN, words[0] | (periods << 64))
+        self.model.core_reset()
+        self.model.hk_reset()
+        self.reg_read(REG_SCRATCH, 0)
+        self.poll(REG_CORE_STATE, 0, mask=1)
 
     # common sequences
 
@@ -1256,6 +1271,16 @@ def both_reset():
     case.mode()
     case.check_x()
     case.drain_check()
+
+    # One index on each odd x bank, so that the second bank of every lane is offered a write
+    case.note("scan shift while the ports offer LOAD_X, then both resets")
+    indices = [8 * rng.randrange(512) + bank for bank in (1, 3, 5, 7)]
+    case.segment(load_x_op([(index, case.random_value()) for index in indices]))
+    case.segment(scatter_op([(0x4000, [slot_word(case.random_value(), index % Z_ENTRIES) for index in indices])]))
+    case.scan_session(load_x_op([(index, case.random_value()) for index in indices]))
+    case.segment(gather_op(indices))
+    case.check_x("x keeps every entry through the scan session")
+    case.drain_check("z keeps every entry through the scan session")
     case.end()
     return case
 
