@@ -14,6 +14,8 @@ include flow/iona_spmv.mk
 include flow/scan_sim.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
+include flow/pictures.mk
 
 # Reference model self-test
 test:
@@ -69,14 +71,11 @@ top-build: lane-build
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-views
 
-# Hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+# Hand-off of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, the final database,
+# timing reports of every mode at both corners, IR drop of both cases, and the manifest
 HANDOFF = build/handoff
 handoff: top-build
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp -r $(LANE_VIEWS) $(HANDOFF)/iona_lane
-	cp -r $(TOP_VIEWS) $(HANDOFF)/iona_spmv
-	ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory handoff-views-reports
 
 # The project's own checks on the final databases, each beside the run that shows it failing on a bad input
 OWN_CHECKS = lane-check lane-check-bad top-floorplan-check top-floorplan-check-bad top-tm2-check top-tm2-check-bad \

@@ -1,16 +1,23 @@
-# Static IR drop in scan shift
+# Static IR drop in scan shift or functional mode
 
 set check $::env(SHIFT_CHECK)
 set out [file normalize $::env(SHIFT_OUT)]
 set limit_pct $::env(SHIFT_LIMIT_PCT)
 set estimate [expr {[info exists ::env(SHIFT_ESTIMATE)] && $::env(SHIFT_ESTIMATE) eq "1"}]
+# SHIFT_MODE=func runs the functional case on the sign-off command's workload annotation, with the same solver.
+set mode [expr {[info exists ::env(SHIFT_MODE)] ? $::env(SHIFT_MODE) : "shift"}]
+if {$mode ni {shift func}} {
+  puts "FAIL $check: unknown mode '$mode'"
+  exit 1
+}
 file mkdir $out
 file delete -force $out/power.txt
 
 set start [clock seconds]
 proc say {message} {
   set elapsed [expr {[clock seconds] - $::start}]
-  puts [format "Shift IR %d:%02d: %s" [expr {$elapsed / 60}] [expr {$elapsed % 60}] $message]
+  puts [format "%s IR %d:%02d: %s" [dict get {shift Shift func Functional} $::mode] [expr {$elapsed / 60}] \
+    [expr {$elapsed % 60}] $message]
 }
 
 proc stop {message} {
@@ -65,10 +72,10 @@ foreach key {SHIFT_ODB SHIFT_SDC SHIFT_TECH_LEF SHIFT_RCX} {
 if {!$estimate} {
   set activity $::env(SHIFT_ACTIVITY)
   if {$activity eq "" || ![file exists $activity]} {
-    stop "no shift activity file '$activity' from the scan simulation, expected [join $::env(SHIFT_ACTIVITY_NAMES) { or }]"
+    stop "no $mode activity file '$activity', expected [join $::env(SHIFT_ACTIVITY_NAMES) { or }]"
   }
   if {[file mtime $activity] < [file mtime $::env(SHIFT_ODB)]} {
-    stop "the activity $activity is older than the database, so it may not fit the netlist; run the scan simulation again"
+    stop "the activity $activity is older than the database, so it may not fit the netlist; run the simulation again"
   }
   say "activity from $activity"
 } else {
@@ -201,7 +208,12 @@ proc best_scope {path design_names} {
   return [list $best $most]
 }
 
-if {!$estimate} {
+if {!$estimate && [string match *.tcl $activity]} {
+  # The sign-off command's annotation names pins from the design's own top, so it needs no scope.
+  say "sourcing the annotation $activity"
+  namespace eval ::so {}
+  source $activity
+} elseif {!$estimate} {
   if {[info exists ::env(SHIFT_SCOPE)] && $::env(SHIFT_SCOPE) ne ""} {
     set scope $::env(SHIFT_SCOPE)
   } else {
@@ -216,7 +228,44 @@ if {!$estimate} {
   } else {
     read_saif -scope $scope $activity
   }
+}
 
+if {!$estimate && $mode eq "func"} {
+  # Functional clocks, as sign-off runs them
+  # Clock gates hold many registers still, so a clock's rate is read at its fastest register. The clock with
+  # the most registers must run at its period within 1%, and no clock may run faster than its period.
+  set most 0
+  foreach clock [all_clocks] {
+    set registers [llength [all_registers -clock $clock -edge_triggered -cells]]
+    if {$registers > $most} {
+      set most $registers
+      set main_clock [get_name $clock]
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sdc_period [get_property $clock period]
+    set rates {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "is_clock"] {
+      lassign [get_property $pin activity] density duty origin
+      if {$origin in {user vcd saif}} {
+        lappend rates [expr {$density * 1e-9}]
+      }
+    }
+    if {[llength $rates] == 0} {
+      stop "the simulation gives no activity at the registers of $name"
+    }
+    set rate [tcl::mathfunc::max {*}$rates]
+    set period [expr {$rate > 0 ? 2.0 / $rate : 0}]
+    say [format "%s runs at %.3f ns at the fastest of its %d registers in the simulation, period %.3f ns" \
+      $name $period [llength $rates] $sdc_period]
+    if {$period < 0.99 * $sdc_period || ($name eq $main_clock && $period > 1.01 * $sdc_period)} {
+      stop "the simulation runs $name at [format %.3f $period] ns against its period of $sdc_period ns"
+    }
+  }
+}
+
+if {!$estimate && $mode eq "shift"} {
   # The clocks of shift mode: five phases at 40 ns, clk and hk_clk stopped
   # The constraints set the activity of each phase up to its combining gate, so a phase's rate in the simulation
   # is read at the clock pins of its registers.
@@ -303,13 +352,19 @@ say [format "%.3f mW in the cells and memories of %s" [expr {1e3 * $total}] [$bl
 if {[info exists ::env(SHIFT_PARTITION_POWER)] && $::env(SHIFT_PARTITION_POWER) ne ""} {
   foreach {master path} $::env(SHIFT_PARTITION_POWER) {
     if {![file exists $path]} {
-      stop "no shift power of $master; run its own shift analysis first ($path)"
+      stop "no $mode power of $master; run its own $mode analysis first ($path)"
     }
     set record [slurp $path]
     regexp -line {^power_mw (\S+)$} $record -> partition_mw
     regexp -line {^estimate (\d)$} $record -> partition_estimate
     if {$partition_estimate && !$estimate} {
-      stop "the shift power of $master in $path is an estimate, not from the simulation"
+      stop "the power of $master in $path is an estimate, not from the simulation"
+    }
+    if {![regexp -line {^mode (\S+)$} $record -> partition_mode]} {
+      set partition_mode shift
+    }
+    if {$partition_mode ne $mode} {
+      stop "the power of $master in $path is from its $partition_mode analysis, not $mode"
     }
     set copies 0
     foreach inst [$block getInsts] {
@@ -322,20 +377,25 @@ if {[info exists ::env(SHIFT_PARTITION_POWER)] && $::env(SHIFT_PARTITION_POWER) 
     if {$copies == 0} {
       stop "the layout holds no $master"
     }
-    say [format "each of %d copies of %s draws the %.3f mW of its own shift analysis, at its supply pins" \
-      $copies $master $partition_mw]
+    say [format "each of %d copies of %s draws the %.3f mW of its own %s analysis, at its supply pins" \
+      $copies $master $partition_mw $mode]
   }
 }
 say [format "%.3f mW in all" [expr {1e3 * $total}]]
 set record [open $out/power.txt w]
 puts $record "power_mw [expr {1e3 * $total}]"
 puts $record "estimate $estimate"
+puts $record "mode $mode"
 puts $record "database $::env(SHIFT_ODB)"
 puts $record "activity [expr {$estimate ? {} : $activity}]"
 close $record
 
 # Set up the solver as sign-off does
-# Every instance is given the power found above, which the solver takes in place of its own, at the nominal supply.
+# Every instance is given the power found above, at the nominal supply. The solver adds the timer's own power of
+# each instance to the power given to it, so the timer's activity is zeroed first. Only the leakage, a few
+# microwatts, then counts twice.
+set_power_activity -input -density 0 -duty 0.5
+set_power_activity -pins [get_pins -hierarchical *] -density 0 -duty 0.5
 dict for {layer ohms} $resistance {
   set tech_layer [$tech findLayer $layer]
   if {$tech_layer ne "NULL"} {
