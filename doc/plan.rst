@@ -7,8 +7,7 @@ banks or adds weighted terms into a 2,048-entry scatter accumulator z. It is
 built in IHP SG13G2 at 118 MHz as two levels. The lane partition
 ``iona_lane`` is hardened once and placed four times. The top ``iona_spmv``
 holds the shared logic and the partition instances ``u_lane0`` to
-``u_lane3``. What the ports do is specified in the interface document; this
-document covers how the unit is built.
+``u_lane3``. What the ports do is specified in the interface document.
 
 Data flow
 ---------
@@ -438,10 +437,61 @@ the combiners, so the trees that share a scan clock but not a functional
 clock are balanced by the flow itself. The top's housekeeping tree shares
 phase 0 with the core tree of phase 0, and after the tree is built the flow
 adds buffers at the housekeeping combiner's output until its mean latency from
-the ``scan_clk[0]`` port matches the core tree's at the slow corner. At the
-fast corner the two still differ by up to 0.45 ns, so the chains cross from
-the later core tree into the earlier housekeeping tree and never back: the
-housekeeping flops are stitched last in their phase segment.
+the ``scan_clk[0]`` port matches the core tree's at the slow corner, on
+placement parasitics. The housekeeping flops are stitched last in their phase
+segment, so the chains cross from the core tree into the housekeeping tree
+and never back.
+
+In the routed top of ``runs/top_signoff.rst`` the housekeeping flops' phase 0
+clock arrives 0.40 ns after the mean of the core's phase 0 flops at the slow
+corner (3.906 against 3.504 ns) and 0.19 ns after it at the fast corner
+(1.695 against 1.503 ns). Each crossing from a core flop into a housekeeping
+flop is therefore a hold path with that skew against it. Sign-off finds five
+of them short of hold in shift at the fast corner, by up to 0.106 ns, and one
+at the slow corner, by 0.064 ns. These are open.
+
+The table below gives the trees as built, from the sign-off runs of
+``runs/lane_signoff_pass.rst`` and ``runs/top_signoff.rst``. Each figure is
+the mean arrival at the level's own registers after the level's clock pin,
+with the spread from the earliest to the latest register in brackets. For a
+lane the arrival counts from the lane's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 33 33
+
+   * - Level
+     - Clock
+     - Slow corner
+     - Fast corner
+   * - lane
+     - ``clk``
+     - 2.318 ns (0.501)
+     - 0.936 ns (0.216)
+   * - lane
+     - ``scan_clk[0]`` to ``[4]``
+     - 1.617 to 2.233 ns (at most 0.501)
+     - 0.653 to 0.903 ns (at most 0.216)
+   * - top
+     - ``clk``
+     - 4.644 ns (1.114)
+     - 2.009 ns (0.395)
+   * - top
+     - ``hk_clk``
+     - 3.499 ns (0.074)
+     - 1.538 ns (0.044)
+   * - top
+     - ``scan_clk[0]`` to ``[4]``
+     - 3.187 to 3.582 ns (at most 1.760)
+     - 1.357 to 1.542 ns (at most 0.784)
+
+The phases rise 8 ns apart at the pins, and the spacing at the flops is 8 ns
+less the difference between the latest clock arrival of one phase and the
+earliest of the next. ``make phase-spacing`` measured it on the same
+databases, with both levels in one timer session and the derates applied. The
+least spacing is 6.449 ns within the top, 6.807 ns within a lane and 6.238 ns
+across the whole block at the slow corner (7.293, 7.489 and 7.166 ns at the
+fast corner), against the specification's 6 ns.
 
 The functional constraints hold the scan clocks at 0, so the flow buffers the
 scan clock nets in a repair of their own, with every other net held, and puts
@@ -495,24 +545,61 @@ dry while the credits travel back to the top, so that the banks idle one cycle
 in five. The throughput target of 3.2 nonzeros per cycle, stated at depth 16,
 is met at depth 12 with the same figure.
 
+The built levels are larger than the estimates. Every flop without a reset
+maps to a kit flop with a reset pin held by a shared tie cell, and the clock
+trees, repair buffers and, at the top, the antenna diodes at the partition
+boundaries add the rest. The figures are from the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Placed cells
+     - Flops
+   * - lane
+     - 15,000
+     - 18,237
+     - 22,993
+     - 3,761
+   * - top
+     - 12,000
+     - 19,785
+     - 33,571
+     - 5,483
+   * - unit, four lanes and the top
+     - 72,000
+     - 92,733
+     - 125,543
+     - 20,527
+
 Scan chains
 ~~~~~~~~~~~
 
 Every chain holds at most 800 flops, and all chains lie within 10% of each
-other. At depth 12 the lane has six chains of 626 or 627 flops (3,761 flops).
-The top has about 5,480 flops, over the plan's 4,000 because of the four
-eight-entry receive FIFOs of the row reduction (1,280 flops) and the per-lane
-copies of the request broadcast, so it has eight chains of about 685 flops,
-within 10% of the lane's. Each chain runs
-phase 4 flops first and phase 0 flops last, so every crossing between phase
-groups shifts the receiving flop at least 8 ns before the sending one.
+other. At depth 12 the lane has 3,761 flops in six chains, five of 627 flops
+and one of 626. The top has 5,483 flops, over the plan's 4,000 because of the
+four eight-entry receive FIFOs of the row reduction (1,280 flops) and the
+per-lane copies of the request broadcast. Five chains could not hold them
+within 800 each, so the top has eight, three of 686 flops and five of 685.
+The shortest chain of the block (626) is 8.7% shorter than the longest (686).
+The scan shift simulation of the final netlists traced these lengths. Each
+chain runs phase 4 flops first and phase 0 flops last, so every crossing
+between phase groups shifts the receiving flop at least 8 ns before the
+sending one.
 
 Phase groups
 ~~~~~~~~~~~~
 
 Whole unit instances are assigned to phase groups in ``iona_lane`` and
-``iona_spmv``. The lane's split is 20.7%, 18.0%, 21.0%, 22.0% and 18.3% of its
-flops, and the top's 18%, 21%, 19%, 20% and 21%, each within 5 points of 20%.
+``iona_spmv``. As built, the lane's phases 0 to 4 hold 845, 737, 650, 780 and
+749 of its 3,761 flops (22.5%, 19.6%, 17.3%, 20.7% and 19.9%), and the top's
+966, 1,216, 1,017, 1,055 and 1,229 of its 5,483 (17.6%, 22.2%, 18.5%, 19.2%
+and 22.4%), each within 5 points of 20%. The counts are the clock sinks of
+each phase in the shift mode of the two sign-off runs. The top's phase 0
+includes its 96 housekeeping flops.
 
 Floorplan
 ---------
@@ -521,18 +608,27 @@ Lane partition
 ~~~~~~~~~~~~~~
 
 The lane is 1,209.60 by 1,020.60 um, 2,520 pitches of 0.48 um by 270 rows of
-3.78 um, with a core of 1,200.00 by 1,013.04 um. It is sized from the scan
-netlist at depth 12: the standard-cell area with 20% growth for the clock tree
-and repair, plus 241,269 um2 of SRAM, at 56%. The routed and repaired lane
-measured 56.0% (439,440 um2 of standard cells).
+3.78 um, with a core of 1,200.00 by 1,013.04 um (1,215,648 um2). The core
+keeps 10 pitches (4.80 um) from the east and west edges and one row from the
+north and south edges. The width is fixed and the height is derived from the
+scan netlist at depth 12. The standard-cell area with the scan flops swapped
+in, grown by 20% for the clock tree and repair, plus 241,269 um2 of SRAM, is
+divided by 56% and by the core width, and rounded up to whole rows. The 20%
+is the growth that the first routed lane showed (19%) from its scan netlist.
+The routed and repaired lane measured 56.0%, 439,440 um2 of standard cells and
+the SRAMs over the core (sign-off run of ``runs/lane_signoff_pass.rst``).
 
 The three SRAMs stand in a row along the south edge, turned MX so that their
 pins face north: x bank 0 at x = 4.80 um, x bank 1 at 262.08 um and the scatter
-bank at 518.88 um, 20 um apart. Rows are cut within 10.56 um beside each macro
-and 7.56 um above it. The 633 ports are on the north edge, alternating Metal2
-and Metal4, grouped west to east as x requests, x returns, return broadcast,
-slot stream, clock, reset and scan, partial sums and terms, and scatter
-requests.
+bank at 518.88 um, about 20 um apart, the scatter bank against the core's east
+edge.
+Rows are cut within 10.56 um beside each macro and 7.56 um above it, which
+clears the gaps between them. The 633 ports are on the north edge, alternating
+Metal2 and Metal4, grouped west to east as x requests, x returns, return
+broadcast, slot stream, clock, reset and scan, partial sums and terms, and
+scatter requests. They are spread evenly over the tracks from x = 14.40 to
+1,195.20 um, 20 tracks clear of the core's corners, with one empty slot
+between groups.
 
 The supply pins are TopMetal1 straps 4 um wide running north and south, VDD at
 37.8 um plus multiples of 75.6 um and VSS at multiples of 75.6 um, symmetric
@@ -543,19 +639,43 @@ join their Metal4 supply pins.
 Top level
 ~~~~~~~~~
 
-The die is 4,979.52 by 1,580.04 um. The four lane copies sit at y = 30.24 um
-and x = 40.32, 1,270.08, 2,499.84 and 3,729.60 um, in orientations R0, MY, R0
-and MY, with channels of 20.16 um (42 pitches), so that every copy's pins land
-on the top's tracks. The top's logic fills a strip of 132 rows (499 um) north
-of them. In global routing of the first top run, 1,059 nets crossed the
-busiest cut of the strip and used 64% of its Metal3 and Metal5 tracks, so the
-strip is not made shorter. The row-extent SRAM stands at the west end of the
-strip and the result SRAM at the east end, both with pins facing south.
+The die is 4,979.52 by 1,580.04 um, derived from the lane's outline. Its width
+is four lanes (4 x 1,209.60 um), three channels of 20.16 um (42 pitches) and
+two margins of 40.32 um (84 pitches). Its height is the lane (1,020.60 um),
+the strip of 132 rows (498.96 um) and two margins of 30.24 um (8 rows). The
+margins hold the supply rails, and both are whole numbers of pitches and rows,
+so that every lane origin lies on both grids. ``flow/iona_spmv/floorplan.py``
+writes the outline and the macro placement from the lane's LEF.
 
-TopMetal2 straps 4 um wide run over the lanes' TopMetal1 straps across the
-whole die with via arrays, and end in TopMetal2 rails 10 um wide and 6 um apart
-along the north and south edges. Each rail has three taps on each of those
-edges.
+The four lane copies sit at y = 30.24 um and x = 40.32, 1,270.08, 2,499.84 and
+3,729.60 um, in orientations R0, MY, R0 and MY, so that every copy's pins land
+on the top's tracks. The top's logic fills the strip north of them. In global
+routing of the first top run, 1,059 nets crossed the busiest cut of the strip
+and used 64% of its Metal3 and Metal5 tracks, so the strip is not made
+shorter. Its area is set by routing, not by cells. The top's 710,876 um2 of
+standard cells and its two SRAMs fill 37% of the strip's 2,444,345 um2 (top
+sign-off run). The row-extent SRAM stands at the strip's west end at
+(40.32, 1,412.83) um and the result SRAM at its east end at (4,236.00,
+1,412.83) um, both R0 with their north edges on the core's north edge and
+their pins facing south. The 131 pins of the nonzero stream are on the west
+edge and the 75 of the result stream on the east edge, on Metal3 beside the
+strip, and the 216 host, clock, reset, register and scan pins at the middle of
+the north edge.
+
+The top's grid draws TopMetal1 and TopMetal2 straps over each of the lanes'
+124 TopMetal1 straps (64 ``VDD``, 60 ``VSS``), found by query on the placed
+copies, mirrored ones included. The TopMetal2 straps are 4 um wide and joined
+to the lanes' straps by via arrays along their length. Along the north and
+south edges run TopMetal2 rails 10 um wide and 6 um apart, ``VSS`` 3.24 um
+from the core and ``VDD`` outside it, which keeps the 5 um that the kit's rule
+TM2.bR asks between wide lines. ``VSS`` straps run on into their rail on
+TopMetal2, and ``VDD`` straps pass under the ``VSS`` rail on TopMetal1 and
+join theirs through via arrays. Each rail has three taps on each of those
+edges, at a sixth, a half and five sixths of the die width (829.92, 2,489.76
+and 4,149.60 um).
+
+Budgets
+-------
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -566,19 +686,142 @@ corner. An x bank read takes 6.25 ns and a scatter bank read 6.56 ns, 6.56 and
 and the clock skew, so every SRAM output goes straight into a register beside
 the macro.
 
+The kit's fast SRAM views are characterised at -55 C, while the fast corner
+of the standard cells is -40 C. Fast-corner figures at the SRAM pins, such as
+the top's hold miss of 0.060 ns at the result memory's data pins, are
+estimates for that reason.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
 Every crossing between the levels runs from a register in one level to a
 register at the pin of the other. The lane's inputs and registered outputs get
 4.2 ns outside the lane, which leaves the lane 4.02 ns. The x bank read data
 leaves the data register beside its macro and crosses about 1 mm of the lane,
 so it gets 5.22 ns inside the lane and 3.0 ns at the top, where the return
-broadcast register sits above the lane.
+broadcast register sits above the lane. Each budget counts from the lane's
+mean clock arrival. The last column is the window less the outside budget and
+250 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Lane ports
+     - Mode
+     - Window
+     - Outside the lane
+     - Left in the lane
+   * - inputs, and outputs other than ``xret_*``
+     - func, capture
+     - 8.47 ns
+     - 4.2 ns
+     - 4.02 ns
+   * - ``xret_*``
+     - func, capture
+     - 8.47 ns
+     - 3.0 ns
+     - 5.22 ns
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 40.0 ns
+     - 16.0 ns
+     - 23.75 ns
+   * - ``scan_en``
+     - capture
+     - 25.41 ns
+     - 18.5 ns
+     - 6.66 ns
+
+Scan enable in capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tester holds ``scan_en`` steady for three ``clk`` cycles before a capture
+pulse, a window of 25.41 ns. The top's capture constraints give the tester
+16.0 ns of it, as the input delay of ``scan_en`` against the top's mean clock
+arrival, with a setup multicycle of three cycles and a hold multicycle of two.
+The remaining 9.41 ns are shared between the levels, because ``scan_en``
+reaches a lane's scan flops and clock gates through both of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stretch
+     - Share
+     - Counted from
+   * - tester to the top's ``scan_en`` pin
+     - 16.0 ns
+     - the top's mean clock arrival
+   * - top's pin to every lane's ``scan_en`` pin
+     - 2.5 ns
+     - the lane's mean clock arrival
+   * - lane's pin to every scan flop and clock gate of the lane
+     - 6.91 ns
+     - the lane's mean clock arrival
+   * - top's pin to every scan flop and clock gate of the top
+     - 9.41 ns
+     - the top's mean clock arrival
+
+The lane's flow and capture constraints (``flow/iona_lane/iona_lane.sdc`` and
+``flow/sdc/iona_lane_capture.sdc``) therefore set the input delay of
+``scan_en`` at 18.5 ns against the lane's mean arrival. The top meets
+its 2.5 ns with a buffered distribution of its own from its pin to the four
+lane pins. Each lane's 6.91 ns must also cover the setup of its clock gates,
+250 ps of uncertainty and the earlier clock of a gate, which sits higher in
+the tree than the registers that it gates.
+
+Before the split each level was given the whole 9.41 ns. Flat timing across
+both levels (``make flat-timing``, on the databases of
+``runs/top_signoff.rst`` and ``runs/lane_signoff_pass.rst``) then failed
+capture setup by 0.467 ns at the slow corner, from ``scan_en`` into a lane
+clock gate. On that path the top's buffers took 2.71 ns from its pin to the
+lane's input buffer, the lane took 5.00 ns from there to the gate, and the
+gate's clock arrived 1.55 ns before the mean. Neither level has a database
+built with the split yet, so the split has no measured figure.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The drops of the two levels add, so the 24 mV limit is shared: 7.5 mV to the
-lane and 16.5 mV to the top. Static drop is linear in current, so the
-functional case at 1.25 times the sustained scatter-add power is checked at
-that run's own power against 1/1.25 of each share, 0.5% of 1.2 V for the lane
-and 1.1% for the top. The shift case is checked at the random-fill shift run's
-own power against the full shares, 0.625% and 1.375%.
+The drops of the two levels add, so the 24 mV limit is shared between them,
+7.5 mV to the lane and 16.5 mV to the top. Static drop is linear in current,
+so the functional case at 1.25 times the sustained scatter-add power is
+checked at that run's own power against 1/1.25 of each share, 0.5% of 1.2 V
+for the lane and 1.1% for the top. The shift case is checked at the
+random-fill shift run's own power against the full shares, 0.625% and 1.375%.
+The lane is fed over its TopMetal1 supply pins, and the top at its six taps per
+rail, with each lane copy drawing the power of the lane's own analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Level
+     - Case
+     - Limit at the run's power
+     - Measured (estimate)
+   * - lane
+     - functional
+     - 0.5%, 6.0 mV
+     - 0.056%, 0.68 mV at 13.89 mW
+   * - lane
+     - shift
+     - 0.625%, 7.5 mV
+     - 0.051%, 0.61 mV at 14.22 mW
+   * - top
+     - functional
+     - 1.1%, 13.2 mV
+     - 0.526%, 6.31 mV at 103.8 mW
+   * - top
+     - shift
+     - 1.375%, 16.5 mV
+     - 0.609%, 7.31 mV at 90.01 mW
+
+The functional figures are from the sign-off runs of
+``runs/lane_signoff_pass.rst`` and ``runs/top_signoff.rst``, and the shift
+figures from ``make shift-ir-lane`` and ``shift-ir-top`` on the same
+databases. The drops are estimates, because
+the power is computed at the typical corner from a simulation without cell
+delays, the SRAMs' power comes from their typical Liberty tables, and the
+SRAMs' current is drawn at the pins of their abstracts. The top's power
+includes the four lanes.
