@@ -19,7 +19,11 @@ proc add_diode {net x y name} {
   set core $::antenna_core
   set strip_bottom $::antenna_strip_bottom
   set cell [odb::dbInst_create [ord::get_db_block] $diode $name]
+  # The scan_en chains to the lanes are held from repair, and a diode changes no timing there.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$cell findITerm A] connect $net
+  $net setDoNotTouch $held
   set x [expr {max([$core xMin], min($x, [$core xMax] - [$diode getWidth]))}]
   set y [expr {max($strip_bottom, min($y, [$core yMax] - [$diode getHeight]))}]
   $cell setLocation $x $y
@@ -57,3 +61,11 @@ puts "Antenna: $inputs diodes at partition inputs, $gates at gates the partition
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Release the scan_en chains to the lanes
+# They were held through the placement and tree repairs. The router's antenna repair may need a diode on them.
+foreach net [$block getNets] {
+  if { [string match scan_en_lanes* [$net getName]] } {
+    $net setDoNotTouch 0
+  }
+}

@@ -90,8 +90,10 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_DIR)/floorplan.py $(FLOORPLAN_DIR)/floor
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
-$(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TOP_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl \
+$(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TOP_DIR)/memory_registers.tcl $(TOP_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl \
   $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/tie_share.tcl $(TOP_DIR)/placement_gate.tcl
-$(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(TOP_DIR)/scan_clock_nets.tcl
+$(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(TOP_DIR)/scan_distribution.tcl $(TOP_DIR)/scan_nets.tcl \
+  $(TOP_DIR)/chains.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl \
-  $(TOP_DIR)/hk_tree_delay.tcl
+  $(TOP_DIR)/clock_leaves.tcl $(TOP_DIR)/early_registers.tcl $(TOP_DIR)/hk_tree_delay.tcl $(TOP_DIR)/clock_procs.tcl \
+  $(TOP_DIR)/chains.tcl

@@ -2,6 +2,7 @@
 # In shift mode the housekeeping tree and the core tree of the same phase hang on one scan clock, and the chains
 # cross between them. The core tree carries the delay that balances it against the lanes, so delay buffers at the
 # housekeeping combiner's output make up the difference of the two subtrees.
+source $::env(TOP_DIR)/clock_procs.tcl
 set block [ord::get_db_block]
 set hk_combiner [$block findInst u_hk_clock.u_cell]
 set hk_phase $::combiner_phase([$hk_combiner getName])
@@ -11,18 +12,6 @@ foreach name [array names ::combiner_phase] {
   if { $::combiner_phase($name) == $hk_phase && $inst ne $hk_combiner && ![[$inst getMaster] isBlock] } {
     lappend core_combiners $inst
   }
-}
-
-# Slow-corner arrival of a rising clock at a pin
-proc slow_arrival { pin clock } {
-  set vertex [lindex [$pin vertices] 0]
-  dict for {key time} [::clock_arrival::edges $vertex rise max] {
-    lassign $key found_clock corner edge
-    if { $found_clock eq $clock && $edge eq "rise" && [string match slow* $corner] } {
-      return $time
-    }
-  }
-  return ""
 }
 
 # Mean arrival at the registers below some combiners, counted from the scan clock port
@@ -52,30 +41,6 @@ proc subtree_latency { combiners clock } {
     error "Housekeeping tree: no register found below [lmap combiner $combiners {$combiner getName}]"
   }
   return [expr {$sum / $count}]
-}
-
-# Walk from a clock pin back to its combiner
-proc clock_pin_combiner { iterm } {
-  set net [$iterm getNet]
-  for { set depth 0 } { $depth < 96 } { incr depth } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    if { [info exists ::combiner_phase([$inst getName])] } {
-      return [$inst getName]
-    }
-    set master [$inst getMaster]
-    if { [$master findMTerm GCLK] ne "NULL" } {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif { [$master findMTerm A] ne "NULL" && [llength [$inst getITerms]] <= 4 } {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
 }
 
 # Measure the scan clock's arrival at each combiner

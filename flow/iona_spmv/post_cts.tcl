@@ -16,7 +16,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 source $::env(COMMON_DIR)/clock_fanout.tcl
+source $::env(TOP_DIR)/clock_leaves.tcl
 source $::env(TOP_DIR)/hk_tree_delay.tcl
+source $::env(TOP_DIR)/early_registers.tcl
 
 # Repair slew and capacitance again
 # After the tree one clock gate's enable net ran 630 um behind a single o21ai_1 and took 2.5 ns, with slew

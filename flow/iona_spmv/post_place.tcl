@@ -1,5 +1,6 @@
 # Top placement completion
-source $::env(TOP_DIR)/scan_clock_nets.tcl
+source $::env(TOP_DIR)/scan_distribution.tcl
+source $::env(TOP_DIR)/scan_nets.tcl
 
 # Repair setup before the clock tree, because the top's buses cross the die. Rebuffering is left out,
 # since on this design it strung dozens of buffers on side paths of the stream ports.

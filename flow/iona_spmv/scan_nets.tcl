@@ -1,12 +1,14 @@
-# Scan clock nets
-# The functional constraints hold every scan_clk at 0, so repair_design leaves their nets, which cross the die
-# to the lanes and the combiners, unbuffered. Free them for one repair, then hold them again. Every other net is
-# kept out of that repair, because a scan clock that switches makes the phase clock nets behind the combiners
-# look like long signal nets, and the repair would buffer them ahead of the clock tree.
+# Scan clock, scan mode and scan output nets
+# The functional constraints hold every scan_clk and scan_mode at 0, so repair_design leaves their nets, which
+# cross the die to the lanes, the combiners and the scan output gates, unbuffered. The scan_mode net reached
+# 2.7 ns of slew that way, and the first scan output gate drove 2,250 um of wire to its port buffer. Free them
+# for one repair, then hold them again. Every other net is kept out of that repair, because a scan clock that
+# switches makes the phase clock nets behind the combiners look like long signal nets, and the repair would
+# buffer them ahead of the clock tree.
 set block [ord::get_db_block]
 set scan_nets {}
 foreach bterm [$block getBTerms] {
-  if { ![string match {scan_clk\[*\]} [$bterm getName]] } {
+  if { ![string match {scan_clk\[*\]} [$bterm getName]] && [$bterm getName] ne "scan_mode" } {
     continue
   }
   set pending [list [$bterm getNet]]
@@ -22,6 +24,23 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# Add each scan output's nets back to its gate
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_out\[*\]} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
+    lappend scan_nets $net
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match {sg13g2_buf_*} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set held {}
 foreach net [$block getNets] {
   if { ![$net isDoNotTouch] && [lsearch -exact $scan_nets $net] < 0 } {
@@ -29,11 +48,11 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-puts "Scan clock nets: [llength $scan_nets] nets repaired, [llength $held] held"
-unset_case_analysis [get_ports {scan_clk[*]}]
+puts "Scan nets: [llength $scan_nets] nets repaired, [llength $held] held"
+unset_case_analysis [get_ports {scan_clk[*] scan_mode}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_clk[*]}]
+set_case_analysis 0 [get_ports {scan_clk[*] scan_mode}]
 foreach net $held {
   $net setDoNotTouch 0
 }

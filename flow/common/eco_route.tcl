@@ -1,0 +1,59 @@
+# Routing after the timing repair
+# In a session of its own the stage starts from the database that the repairs saved (ECO_ROUTE_ODB), and may
+# repair setup once more by sizing alone (ECO_FINAL_SETUP), since a later mode's hold repair can cost setup.
+if { [info exists ::env(ECO_ROUTE_ODB)] } {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(ECO_ROUTE_ODB) 5_route_in.sdc
+  set_propagated_clock [all_clocks]
+}
+source $::env(COMMON_DIR)/eco_parasitics.tcl
+if { [info exists ::env(ECO_ROUTE_ODB)] } {
+  eco_unroute
+  report_worst_slack -max
+  report_worst_slack -min
+  if { [info exists ::env(ECO_FINAL_SETUP)] } {
+    repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP) -repair_tns 100 -sequence "sizeup,swap"
+    detailed_placement
+    check_placement -verbose
+  }
+}
+set block [ord::get_db_block]
+
+# Route every signal net again
+# The detailed router stops with DRT-1010 on short non-orthogonal segments that it reads back from the routed
+# database, on nets that the repair did not touch, so no wire is kept.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+repair_antennas -ratio_margin 10
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Repair antennas until none is left, three rounds at most
+set rounds 0
+while { [check_antennas] > 0 && $rounds < 3 } {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  incr rounds
+}
+if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0 } {
+  utl::error FLW 950 "Antenna violations remain after the ECO's repair"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Save the database before extraction, which drops the router's patches from the wires
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Slack after the repair
+eco_parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
