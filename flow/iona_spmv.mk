@@ -73,14 +73,19 @@ top-gds:
 # final reports and GDS
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/eco
 TOP_ECO_HOLD_MARGIN ?= 0.05
-TOP_ECO_SETUP_MARGIN ?= 0.15
+# Setup margins of the functional repair and of the last one before routing
+# Routing every net again after the repairs cost 0.18 ns of setup in a trial on the earlier database, and a
+# touch-up by sizing on the routed database could not be routed again (DRT-1010 on the jogs that the router
+# reads back at macro pins and ports, then 479,000 violations).
+TOP_ECO_SETUP_MARGIN ?= 0.35
+TOP_ECO_FINAL_SETUP_MARGIN ?= 0.3
 # Extraction as sign-off reads the top: the kit's OpenRCX rules, its via resistances in ohms ('signoff help
 # layout') and capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 TOP_ECO_RC = ECO_SIGNOFF_RC=1 ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   ECO_CUT_RESISTANCE="Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2" \
   ECO_CORNER_SCALES="slow 1.12 fast 0.88" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_UNROUTE=1
-# Three sessions: the functional repair, hold repair under the shift constraints, then a last setup repair by
-# sizing and the routing
+# Three sessions: the functional repair, hold repair under the shift constraints, then a last setup repair
+# and the routing
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route_in.odb
@@ -91,7 +96,7 @@ top-eco:
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_repair
 	$(TOP_ECO_RC) ECO_MODE_ODB_IN=eco_func.odb ECO_MODE_ODB_OUT=eco_shift.odb ECO_MODE_SDC=$(abspath flow/sdc/iona_spmv_shift.sdc) \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_mode_hold.tcl) RUN_LOG_NAME_STEM=eco_shift_hold
-	$(TOP_ECO_RC) ECO_ROUTE_ODB=eco_shift.odb ECO_FINAL_SETUP=0.1 \
+	$(TOP_ECO_RC) ECO_ROUTE_ODB=eco_shift.odb ECO_FINAL_SETUP=$(TOP_ECO_FINAL_SETUP_MARGIN) \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 

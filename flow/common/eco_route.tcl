@@ -1,6 +1,6 @@
 # Routing after the timing repair
 # In a session of its own the stage starts from the database that the repairs saved (ECO_ROUTE_ODB), and may
-# repair setup once more by sizing alone (ECO_FINAL_SETUP), since a later mode's hold repair can cost setup.
+# repair setup once more (ECO_FINAL_SETUP), since the shift hold repair adds delay to some functional paths.
 if { [info exists ::env(ECO_ROUTE_ODB)] } {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design $::env(ECO_ROUTE_ODB) 5_route_in.sdc
@@ -12,7 +12,7 @@ if { [info exists ::env(ECO_ROUTE_ODB)] } {
   report_worst_slack -max
   report_worst_slack -min
   if { [info exists ::env(ECO_FINAL_SETUP)] } {
-    repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP) -repair_tns 100 -sequence "sizeup,swap"
+    repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP) -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
     detailed_placement
     check_placement -verbose
   }
