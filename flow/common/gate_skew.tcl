@@ -51,6 +51,11 @@ proc launch_slack { registers } {
   return [expr {$worst * 1e-9}]
 }
 
+# ECO_GATE_SLACK asks for that much enable slack, for a repair that routing will cost some of
+set wanted [expr {[info exists ::env(ECO_GATE_SLACK)] ? $::env(ECO_GATE_SLACK) * 1e-9 : 0.0}]
+set wanted [expr {max($wanted, $skew_margin)}]
+set late [expr {[info exists ::env(ECO_GATE_SLACK)] ? $wanted : 0.0}]
+
 refresh_parasitics
 set skewed 0
 foreach gate [$block getInsts] {
@@ -59,14 +64,14 @@ foreach gate [$block getInsts] {
   }
   set enable [get_pins [$gate getName]/GATE]
   set slack [expr {[get_property $enable slack_max] * 1e-9}]
-  if { $slack >= 0 } {
+  if { $slack >= $late } {
     continue
   }
   set registers [gated_registers $gate]
   set room [expr {[launch_slack $registers] - $skew_margin}]
   lassign [$gate getLocation] x y
   set added 0
-  while { $slack < $skew_margin && $room > 0.15e-9 && $added * 0.1e-9 < $skew_limit } {
+  while { $slack < $wanted && $room > 0.15e-9 && $added * 0.1e-9 < $skew_limit } {
     set clock_net [[$gate findITerm CLK] getNet]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$clock_net getName]] -load_pins [get_pins [$gate getName]/CLK] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
