@@ -2,15 +2,19 @@ Integration notes
 =================
 
 Iona-SPMV is delivered as one hard block, ``iona_spmv``, 4,979.52 by
-1,580.04 um, that contains four copies of the hardened lane partition
+1,576.26 um, that contains four copies of the hardened lane partition
 ``iona_lane`` and two SRAMs of its own. The block has no pads. This document
 gives what your chip must provide around it. The behaviour at the ports is
 specified in the interface document.
 
-The block is not signed off. Its figures below come from the databases of
-``runs/top_signoff.rst`` (the top) and ``runs/lane_signoff_pass.rst`` (the
-lane), from the sign-off runs and the project's own checks on them. What
-fails or was not checked is listed at the end.
+The block is not signed off: two clock items and the flat phase spacing are
+open (see the README and the end of this note). The outline, the rails and
+taps, the IR drop, the scan protocol's budgets and the closing figures come
+from the rebuilt databases (``runs/lane_frozen_rtl.rst`` and
+``runs/top_closure.rst``). The tables of clock latency and skew and of port
+slack were measured on the earlier databases (``runs/top_signoff.rst`` and
+``runs/lane_signoff_pass.rst``) and were not measured again, so treat them as
+approximate. What fails or was not checked is listed at the end.
 
 Outline and pins
 ----------------
@@ -71,7 +75,7 @@ Power
 
 The block's supplies are ``VDD`` and ``VSS`` at 1.2 V. TopMetal2 straps 4 um
 wide run north and south over the four lanes, 64 for ``VDD`` and 60 for
-``VSS``, from y = 30.02 to 1,550.02 um. At each end they join TopMetal2 rails
+``VSS``, from the south rails to the north rails. At each end they join TopMetal2 rails
 10 um wide and 6 um apart, ``VSS`` next to the core and ``VDD`` outside it.
 Connect each rail at its three taps on each edge, at x = 829.92, 2,489.76 and
 4,149.60 um (a sixth, a half and five sixths of the width). Sign-off feeds
@@ -95,15 +99,16 @@ the block at these six points of each rail.
      - 12.32 to 4,967.20 um
    * - ``VSS``
      - north
-     - 1,553.04 to 1,563.04 um
+     - 1,549.26 to 1,559.26 um
      - 12.32 to 4,967.20 um
    * - ``VDD``
      - north
-     - 1,569.04 to 1,579.04 um
+     - 1,565.26 to 1,575.26 um
      - 12.32 to 4,967.20 um
 
-The rail positions are those that ``flow/iona_spmv/rails.tcl`` drew in the
-top's floorplan. In the LEF the supply pins are the straps only. The rails and
+The rail positions follow from the taps that ``flow/iona_spmv/rails.tcl``
+printed for the rebuilt top's floorplan (centres at y = 6.00, 22.00, 1,554.26
+and 1,570.26 um). In the LEF the supply pins are the straps only. The rails and
 their taps lie under the TopMetal2 obstruction, so you connect to them by the
 coordinates above.
 
@@ -124,12 +129,12 @@ run (``test=workload``), and sign-off checks it at the run's own power against
      - Shift, measured
    * - lane
      - 7.5 mV
-     - 0.68 mV (``VDD``) at 13.89 mW
-     - 0.61 mV (``VSS``) at 14.22 mW
+     - 0.43 mV at 13.76 mW
+     - 0.30 mV (``VSS``) at 14.18 mW
    * - top
      - 16.5 mV
      - 6.31 mV (``VSS``) at 103.8 mW
-     - 7.31 mV (``VSS``) at 90.01 mW
+     - 5.26 mV (``VSS``) at 90.75 mW
 
 The functional figures are from the sign-off runs of both levels, and the
 shift figures from ``make shift-ir-lane`` and ``shift-ir-top``. Scaled to 1.25
@@ -388,10 +393,12 @@ Hold ``scan_mode`` and ``scan_en`` high and ``clk`` and ``hk_clk`` low.
 Drive the five ``scan_clk`` phases in a 40 ns period, phase 0 first, each
 rising 8 ns after the one before it. The specification asks for at least 6 ns
 between phases at the flops. With edges exactly 8 ns apart at the pins, the
-least spacing inside the block is 6.238 ns (phase 0 to phase 1, slow corner),
-so your own skew between consecutive phases at the pins may take at most
-0.238 ns of it. While shifting, the memories are disabled and the functional
-outputs follow the chain contents.
+least spacing inside the block is 5.879 ns (phase 0 to phase 1, slow corner,
+``make phase-spacing``), under that 6 ns, an open item. The other phase
+pairs leave at least 0.107 ns (phase 4 to phase 0 of the next period,
+6.107 ns), which your own skew between those phases at the pins may take.
+While shifting, the memories are disabled and the functional outputs follow
+the chain contents.
 
 Capture
 ~~~~~~~
@@ -495,21 +502,20 @@ A rebuild from the sources takes several hours.
 Open items and what was not checked
 -----------------------------------
 
-The lane passes its whole sign-off run. The top's whole run fails, and each
-miss stands in ``signoff/pending`` with its figure:
+The lane passes its whole sign-off run. The top passes setup and hold in
+every mode and corner, slew, capacitance and fanout, and clock-pin slew, and
+misses two clock items, each in ``signoff/pending`` with its figure:
 
-* setup -0.441 ns on 15 endpoints (functional and capture, slow corner),
-* hold -0.060 ns on two result-memory data pins (functional, fast) and
-  -0.327 ns on a chain crossing in shift (slow), with further shift misses of
-  up to 0.106 ns at the fast corner on chain crossings into the housekeeping
-  flops, on lane outputs into the conflict unit and behind ``scan_in``,
-* clock-pin slew of 313.7 ps on 27 pins at the typical corner (limit 150 ps),
-  and the port-register skew of 0.632 ns in capture,
-* slew on the ``scan_mode`` net and capacitance on ``scan_out_gate0`` and two
-  memory outputs.
+* port-register skew in capture, 0.611 ns on 176 registers (limit 0.5 ns),
+* port-register skew in shift on ``scan_clk[0]``, 1.459 ns on one register
+  (limit 1.2 ns).
 
-Flat timing across both levels (``make flat-timing``) fails on the same
-paths and on ``scan_en`` into the lanes' clock gates in capture.
+Flat timing across both levels (``make flat-timing``) passes in every mode at
+both corners. Flat phase spacing (``make phase-spacing``) reads 5.879 ns from
+phase 0 to phase 1 at the slow corner, under the 6.0 ns that the scan
+protocol above assumes, so until it is closed keep your own skew between
+``scan_clk[0]`` and ``scan_clk[1]`` at the block's pins at zero, or space
+those two phases further apart.
 
 These were not checked:
 

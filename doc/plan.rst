@@ -607,16 +607,18 @@ Floorplan
 Lane partition
 ~~~~~~~~~~~~~~
 
-The lane is 1,209.60 by 1,020.60 um, 2,520 pitches of 0.48 um by 270 rows of
-3.78 um, with a core of 1,200.00 by 1,013.04 um (1,215,648 um2). The core
+The lane is 1,209.60 by 1,016.82 um, 2,520 pitches of 0.48 um by 269 rows of
+3.78 um, with a core of 1,200.00 by 1,009.26 um (1,211,112 um2). The core
 keeps 10 pitches (4.80 um) from the east and west edges and one row from the
 north and south edges. The width is fixed and the height is derived from the
 scan netlist at depth 12. The standard-cell area with the scan flops swapped
 in, grown by 20% for the clock tree and repair, plus 241,269 um2 of SRAM, is
 divided by 56% and by the core width, and rounded up to whole rows. The 20%
 is the growth that the first routed lane showed (19%) from its scan netlist.
-The routed and repaired lane measured 56.0%, 439,440 um2 of standard cells and
-the SRAMs over the core (sign-off run of ``runs/lane_signoff_pass.rst``).
+The netlist of the frozen RTL has 18,115 cells, so the rule gives one row
+less than the netlist before the freeze (1,020.60 um). The routed and repaired
+lane measured 55.9%, 436,142 um2 of standard cells and the SRAMs over the core
+(sign-off run of ``runs/lane_frozen_rtl.rst``).
 
 The three SRAMs stand in a row along the south edge, turned MX so that their
 pins face north: x bank 0 at x = 4.80 um, x bank 1 at 262.08 um and the scatter
@@ -639,9 +641,9 @@ join their Metal4 supply pins.
 Top level
 ~~~~~~~~~
 
-The die is 4,979.52 by 1,580.04 um, derived from the lane's outline. Its width
+The die is 4,979.52 by 1,576.26 um, derived from the lane's outline. Its width
 is four lanes (4 x 1,209.60 um), three channels of 20.16 um (42 pitches) and
-two margins of 40.32 um (84 pitches). Its height is the lane (1,020.60 um),
+two margins of 40.32 um (84 pitches). Its height is the lane (1,016.82 um),
 the strip of 132 rows (498.96 um) and two margins of 30.24 um (8 rows). The
 margins hold the supply rails, and both are whole numbers of pitches and rows,
 so that every lane origin lies on both grids. ``flow/iona_spmv/floorplan.py``
@@ -655,8 +657,8 @@ and used 64% of its Metal3 and Metal5 tracks, so the strip is not made
 shorter. Its area is set by routing, not by cells. The top's 710,876 um2 of
 standard cells and its two SRAMs fill 37% of the strip's 2,444,345 um2 (top
 sign-off run). The row-extent SRAM stands at the strip's west end at
-(40.32, 1,412.83) um and the result SRAM at its east end at (4,236.00,
-1,412.83) um, both R0 with their north edges on the core's north edge and
+(40.32, 1,409.05) um and the result SRAM at its east end at (4,236.00,
+1,409.05) um, both R0 with their north edges on the core's north edge and
 their pins facing south. The 131 pins of the nonzero stream are on the west
 edge and the 75 of the result stream on the east edge, on Metal3 beside the
 strip, and the 216 host, clock, reset, register and scan pins at the middle of
@@ -803,11 +805,11 @@ rail, with each lane copy drawing the power of the lane's own analysis.
    * - lane
      - functional
      - 0.5%, 6.0 mV
-     - 0.056%, 0.68 mV at 13.89 mW
+     - 0.036%, 0.43 mV at 13.76 mW
    * - lane
      - shift
      - 0.625%, 7.5 mV
-     - 0.051%, 0.61 mV at 14.22 mW
+     - 0.025%, 0.30 mV at 14.18 mW
    * - top
      - functional
      - 1.1%, 13.2 mV
@@ -815,10 +817,10 @@ rail, with each lane copy drawing the power of the lane's own analysis.
    * - top
      - shift
      - 1.375%, 16.5 mV
-     - 0.609%, 7.31 mV at 90.01 mW
+     - 0.438%, 5.26 mV at 90.75 mW
 
 The functional figures are from the sign-off runs of
-``runs/lane_signoff_pass.rst`` and ``runs/top_signoff.rst``, and the shift
+``runs/lane_frozen_rtl.rst`` and ``runs/top_closure.rst``, and the shift
 figures from ``make shift-ir-lane`` and ``shift-ir-top`` on the same
 databases. The drops are estimates, because
 the power is computed at the typical corner from a simulation without cell

@@ -250,8 +250,8 @@ Implementation checks
 does not measure. Each runs on the final (repaired) databases from
 ``make signoff`` or on its own, and each has a ``-bad`` target that spoils its
 input and passes only when the check fails on that spoil. The figures are
-from the runs on the databases recorded in ``runs/lane_signoff_pass.rst`` and
-``runs/top_signoff.rst``.
+from the runs on the databases recorded in ``runs/lane_frozen_rtl.rst`` and
+``runs/top_closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -266,20 +266,20 @@ from the runs on the databases recorded in ``runs/lane_signoff_pass.rst`` and
    * - ``shift-ir-lane``, ``shift-ir-top``
      - static drop in shift at most 0.625% (lane) and 1.375% (top), with the
        random-fill activity at the typical corner
-     - lane 0.051% (VSS, 0.61 mV) at 14.2 mW, top 0.609% (VSS, 7.31 mV) at
-       90.0 mW
+     - lane 0.025% (VSS, 0.30 mV) at 14.2 mW, top 0.438% (VSS, 5.26 mV) at
+       90.7 mW
    * - ``phase-spacing``
      - from the latest flop of a phase to the earliest of the next, at least
        6 ns, with derates
-     - least 6.449 ns in the top, 6.807 ns in a lane, 6.238 ns flat (slow
-       corner)
+     - fails: least 6.107 ns in the top, 7.009 ns in a lane, 5.879 ns flat
+       (slow corner, phase 0 to phase 1)
    * - ``hold-buffer-area``
      - hold buffers under 10% of the standard-cell area
-     - lane 930 buffers, 3.46%; top 1,956 buffers, 4.49%
+     - lane 691 buffers, 2.59%; top 2,048 buffers, 4.62%
    * - ``top-floorplan-check``
      - lanes in a row along the south edge, R0, MY, R0, MY, channels of at
        most 30 um, pins on their edges, lane utilization 56%
-     - pass, channels 20.16 um, lane 56.00%
+     - pass, channels 20.16 um, lane 55.93%
    * - ``top-tm2-check``
      - 5 um between TopMetal2 lines wider than 5 um that run side by side for
        over 50 um
@@ -287,11 +287,11 @@ from the runs on the databases recorded in ``runs/lane_signoff_pass.rst`` and
    * - ``flat-timing``
      - no negative slack with both levels' netlists and parasitics in one
        session, every mode, slow and fast
-     - fails: setup -0.427 ns (func, slow), -0.467 ns into the lanes
-       (capture, slow), hold -0.060 ns (fast), -0.327 ns in shift (slow)
+     - pass: setup +0.211 ns (func and capture, slow), hold +0.011 ns
+       (fast), capture setup into the lanes +0.580 ns
 
 In the shift IR check at the top, each lane copy draws the power of the
 lane's own shift analysis at its supply pins. Where that current is drawn
 inside the lane is left to the lane's own analysis, and the two drops add
-(0.61 mV and 7.31 mV against the 24 mV budget). Inside a lane, flat hold reads
+(0.30 mV and 5.26 mV against the 24 mV budget). Inside a lane, flat hold reads
 1 ps worse than the lane alone.
