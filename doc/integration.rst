@@ -133,14 +133,14 @@ run (``test=workload``), and sign-off checks it at the run's own power against
      - 0.30 mV (``VSS``) at 14.18 mW
    * - top
      - 16.5 mV
-     - 6.31 mV (``VSS``) at 103.8 mW
+     - 6.10 mV at 104.5 mW
      - 5.26 mV (``VSS``) at 90.75 mW
 
 The functional figures are from the sign-off runs of both levels, and the
 shift figures from ``make shift-ir-lane`` and ``shift-ir-top``. Scaled to 1.25
-times the power, the functional drops are 0.85 mV and 7.89 mV, so the block
-uses 8.73 mV of the 24 mV in the functional case and 7.92 mV in shift. The
-103.8 mW of the top includes its four lanes, about 86 mA from each rail. These
+times the power, the functional drops are 0.54 mV and 7.62 mV, so the block
+uses 8.16 mV of the 24 mV in the functional case and 5.56 mV in shift. The
+104.5 mW of the top includes its four lanes, about 87 mA from each rail. These
 power and drop figures are estimates. They come from a simulation without
 cell delays at the typical corner, so glitch power is left out, the SRAMs'
 power comes from their typical Liberty tables, and the SRAMs' current is

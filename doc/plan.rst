@@ -813,7 +813,7 @@ rail, with each lane copy drawing the power of the lane's own analysis.
    * - top
      - functional
      - 1.1%, 13.2 mV
-     - 0.526%, 6.31 mV at 103.8 mW
+     - 0.508%, 6.10 mV at 104.5 mW
    * - top
      - shift
      - 1.375%, 16.5 mV

@@ -85,6 +85,30 @@ follows the table.
      - 0
      - 0
      - 710,876 um2, 33,571 cells
+   * - lane, frozen RTL, ``scan_en`` share
+     - routed, GDS, signoff PASS
+     - +0.258
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 436,142 um2, 55.9%
+   * - top, rebuilt, repaired on sign-off's parasitics
+     - routed, GDS, signoff
+     - -0.174
+     - -0.17
+     - +0.017
+     - 0
+     - not run (stopped)
+     - 1 endpoint over
+   * - top, clock gate skew in the repair
+     - routed, GDS, signoff
+     - +0.208
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 723,389 um2, 34,092 cells
 
 Records
 -------
@@ -101,3 +125,8 @@ Records
    lane_signoff_pass
    top_tree_shift
    top_signoff
+   lane_frozen_rtl
+   lane_worst_paths
+   top_closure
+   top_worst_paths
+   handoff_excerpts

@@ -21,17 +21,17 @@ iona_spmv,bench_cycles,4091
 iona_spmv,bench_random_nz_per_kcycle,3936
 iona_spmv,bench_stream_end_ns,36840.3
 iona_spmv,bench_stream_start_ns,19866.4
-iona_spmv,cell_area_um2,710876
-iona_spmv,core_area_um2,7.44414e+06
-iona_spmv,die_area_um2,7.86784e+06
-iona_spmv,excepted_endpoints,26662
+iona_spmv,cell_area_um2,723389
+iona_spmv,core_area_um2,7.42562e+06
+iona_spmv,die_area_um2,7.84902e+06
+iona_spmv,excepted_endpoints,26720
 iona_spmv,exceptions,28
-iona_spmv,hold_slack_ns,-0.327372
+iona_spmv,hold_slack_ns,0.011164
 iona_spmv,max_delays_ns,73.88
 iona_spmv,multicycles,5
 iona_spmv,period_ns,8.47
-iona_spmv,power_mw,103.788
-iona_spmv,setup_slack_ns,-0.441403
+iona_spmv,power_mw,104.482
+iona_spmv,setup_slack_ns,0.207671
 iona_spmv,synth_cells,19785
-iona_spmv,timed_endpoints,47619
-iona_spmv,wire_length_um,4.55911e+06
+iona_spmv,timed_endpoints,47648
+iona_spmv,wire_length_um,4.63565e+06

@@ -11,50 +11,61 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 
 ![Top level routed, with the four lane partitions as abstracts](runs/iona_spmv_routed.png)
 
-**Status: not signed off.** The lane partition passes a whole `signoff` run
-(SIGNOFF PASS, `runs/lane_signoff_pass.rst`). The top level is routed to GDS
-and repaired, and its whole `signoff` run still fails on setup and hold in
-places, on clock-pin slew and port skew in capture, and on three electrical
-limits. Every miss is listed with its figure in `signoff/pending`, and the
-top's runs are recorded in `runs/`.
+**Status: the lane is signed off, the top is not.** The lane partition,
+rebuilt from the frozen RTL, passes a whole `signoff` run (SIGNOFF PASS,
+`runs/lane_frozen_rtl.rst`). The top level, rebuilt on that lane, routed and
+repaired, passes setup and hold in every mode at every corner, slew,
+capacitance and fanout, DRC and LVS and the rest of its `signoff` run, and
+misses two clock items: port skew in capture (0.611 ns against 0.5 ns on 176
+registers) and in shift (1.459 ns against 1.2 ns on one register). The
+project's own checks pass except flat phase spacing (5.879 ns against 6 ns).
+Every miss is listed with its figure and cause in `signoff/pending`, and the
+runs are recorded in `runs/` (`runs/top_closure.rst`).
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
-change needs a reason from a report, a review or a failing test. The routed
-lane was synthesized from the RTL of commit 159bcfe. The two commits differ
-only in when the RTL checks start, which adds no logic, and sign-off's `rtl`
-check proves the routed lane against the frozen RTL. A rebuild from the frozen
-commit synthesizes a different but equal netlist.
+change needs a reason from a report, a review or a failing test. Both levels
+are now built from the frozen RTL.
 
 ## Targets and results
 
+The figures come from the whole `signoff` runs and the project's own checks
+on commit abd0fb7: the lane's run of `runs/lane_frozen_rtl.rst` and the
+top's of `runs/top_closure.rst`. They were made stage by stage, not by one
+`make signoff` from a clean checkout.
+
 | Target | Specification | Lane partition | Top level |
 |---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.827 ns | -0.441 ns on 15 endpoints (open) |
-| Hold, every mode and corner | 0 ns | +0.019 ns (fast) | -0.060 ns (func, fast), -0.327 ns (shift, slow), open |
-| Modes closed | func, shift, capture | all three, slow, typical and fast | none closed |
+| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.258 ns | +0.208 ns |
+| Hold, every mode and corner | 0 ns | +0.028 ns (fast) | +0.011 ns (fast) |
+| Modes closed for setup and hold | func, shift, capture | all three, slow, typical and fast | all three, slow, typical and fast |
+| Port skew, capture, slow | 0.5 ns | met | 0.611 ns on 176 registers (open) |
+| Port skew, shift, slow | 1.2 ns | met | 1.459 ns on 1 register (open) |
+| Clock-pin slew, typical | at most 150 ps | met | 141.3 ps |
+| Slew, capacitance, fanout | the kit's and the SDC's | met | met |
 | Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | |
-| Instances (estimate) | 15,000 lane, 12,000 top | 22,993 placed cells | 33,571 placed cells |
+| Instances (estimate) | 15,000 lane, 12,000 top | 22,713 placed cells | 34,092 placed cells |
 | Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 685 or 686 |
-| Phase spacing at the flops | at least 6 ns | 6.807 ns | 6.449 ns, 6.238 ns flat |
-| Partition utilization | 56% | 56.0% | |
+| Phase spacing at the flops, slow | at least 6 ns | at least 7.0 ns | 6.107 ns, 5.879 ns flat (open) |
+| Partition utilization | 56% | 55.9% | |
+| Partition outline (goal) | at most 1,234,518 um2 | 1,209.60 x 1,016.82 um, 1,229,945 um2 | 4,979.52 x 1,576.26 um |
 | Channels between partitions | at most 30 um | | 20.16 um |
-| Static IR drop, functional | 0.5% lane, 1.1% top | 0.056% (0.68 mV) | 0.526% (6.31 mV) |
-| Static IR drop, shift | 0.625% lane, 1.375% top | 0.051% (0.61 mV) | 0.609% (7.31 mV) |
-| Hold buffers | under 10% of cell area | 3.46% | 4.49% |
-| Clock-pin slew, typical | at most 150 ps | 109 ps | 313.7 ps on 27 pins (open) |
+| Static IR drop, functional | 0.5% lane, 1.1% top | 0.036% (0.43 mV) | 0.508% (6.10 mV) at 104.5 mW |
+| Static IR drop, shift | 0.625% lane, 1.375% top | 0.025% (0.30 mV) | 0.438% (5.26 mV) |
+| Hold buffers | under 10% of cell area | 2.59% | 4.62% |
+| Flat timing across both levels | no negative slack | | met: setup +0.211 ns, hold +0.011 ns |
 | DRC and LVS | clean | clean | clean |
-| Flat timing across both levels | no negative slack | | fails, see `signoff/pending` |
 
-The lane's figures are from its sign-off run, the top's from
-`runs/top_signoff.rst`. Phase spacing, shift IR drop and hold-buffer area come
-from the project's own checks below, on the same databases.
+The lane's utilization is one row under the 56% target, since synthesis of the
+frozen RTL gave 18,115 cells against the 18,237 from which the outline had been
+sized, and the outline is rounded to whole rows.
 
 The bank queue depth is 12, not the planned 16 (see the plan's sizing
 section). Both levels are over the instance estimates. In the lane, shared tie
 cells hold the reset pins of flops that need no reset (the kit has no flop
 without one), and repair and the five clock trees add the rest. The top has
-about 5,480 flops against an estimate of 4,000, and its count includes the
-antenna diodes at the partition boundaries and the hold buffers.
+about 5,480 flops against an estimate of 4,000, and its count includes the antenna
+diodes at the partition boundaries, the repeaters of the scan controls and the
+hold buffers.
 
 ## Using the repository
 
@@ -82,7 +93,8 @@ both levels and then the project's own checks. It takes several hours.
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels to GDS, `signoff` at both levels, and every own check |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, in `build/handoff/` |
+| `make handoff` | per level: the final database, GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, timing reports of every mode at the slow and fast corners, IR drop of the functional and shift cases, and a manifest, in `build/handoff/` |
+| `make top-picture-units`, `top-picture-congestion`, `path-excerpts` | the top's strip by unit and its congestion map, and the worst paths of a sign-off run |
 | `make lane-build`, `top-build` | one level from its sources to its repaired database and views |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-gds`, `lane-eco`, `lane-views` | the lane stage by stage, each from the database of the stage before |
 | `make top-lane-views`, `top-place`, `top-cts`, `top-route-global`, `top-route`, `top-gds`, `top-eco`, `top-views` | the top stage by stage, on the lane's views |
