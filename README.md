@@ -17,7 +17,10 @@ rebuilt from the frozen RTL, passes a whole `signoff` run (SIGNOFF PASS,
 repaired, passes setup and hold in every mode at every corner, slew,
 capacitance and fanout, DRC and LVS and the rest of its `signoff` run, and
 misses two clock items: port skew in capture (0.611 ns against 0.5 ns on 176
-registers) and in shift (1.459 ns against 1.2 ns on one register). The
+registers) and in shift (1.459 ns against 1.2 ns on one register). That whole
+run also reported slack and electrical as failed, only because it still
+carried their pending rows from the earlier database. With those rows removed,
+`signoff run --only slack,electrical,clocks` passes slack and electrical. The
 project's own checks pass except flat phase spacing (5.879 ns against 6 ns).
 Every miss is listed with its figure and cause in `signoff/pending`, and the
 runs are recorded in `runs/` (`runs/top_closure.rst`).
