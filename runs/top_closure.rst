@@ -159,7 +159,18 @@ Whole ``signoff run signoff/iona_spmv.toml -j 6 --record`` on that database:
 
 Slack, electrical (slew, capacitance, fanout) and clock-pin slew now pass.
 The run was started with the pending rows of the earlier database, and failed
-their two rows for slack and electrical as stale; they are removed.
+their two rows for slack and electrical as stale; they are removed. DRC (2,695
+s), LVS, levels, gatesim, equiv, rtl, crossings, structure, ir (0.508%, 6.10 mV
+at 104.5 mW) and the rest passed::
+
+    SIGNOFF FAIL iona_spmv (not signed off): 27 passed; failed: slack, electrical; open: clocks
+
+A rerun of three checks with the updated rows
+(``signoff run signoff/iona_spmv.toml --only slack,electrical,clocks``)::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        57 of 57 items passed
+    OPEN  clocks       22 of 24 items passed
 
 The project's own checks on the same databases: scan shift simulation of all
 32 chains, shift IR drop (lane 0.025%, top 0.438%), hold-buffer area (lane
