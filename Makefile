@@ -82,15 +82,20 @@ OWN_CHECKS = lane-check lane-check-bad top-floorplan-check top-floorplan-check-b
   xprop xprop-bad scan-sim-lane scan-sim-top scan-sim-bad shift-ir-lane shift-ir-top shift-ir-bad \
   hold-buffer-area hold-buffer-area-bad flat-timing flat-timing-bad phase-spacing phase-spacing-bad
 
-# Every level from its sources to GDS, then the sign-off command and the project's own checks.
-# Each step runs even when an earlier check fails, so that one run lists every miss.
+# Every level from its sources to GDS, then the sign-off command at both levels and the project's own checks.
+# Each step runs even when an earlier check fails, so that one run lists every miss. The two sign-off runs go
+# beside the own checks; each writes its output to its log, printed once all have ended.
 signoff: handoff
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/iona_lane.toml -j $(JOBS) --out build/signoff/iona_lane || status=1; \
-	signoff run signoff/iona_spmv.toml -j $(JOBS) --out build/signoff/iona_spmv || status=1; \
+	signoff run signoff/iona_lane.toml -j 4 --out build/signoff/iona_lane > build/signoff/iona_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/iona_spmv.toml -j $(JOBS) --out build/signoff/iona_spmv > build/signoff/iona_spmv.log 2>&1 & top=$$!; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	wait $$lane || { echo "signoff: the lane's sign-off run failed"; status=1; }; \
+	wait $$top || { echo "signoff: the top's sign-off run failed"; status=1; }; \
+	cat build/signoff/iona_lane.log build/signoff/iona_spmv.log; \
 	exit $$status
 
 clean:

@@ -71,7 +71,9 @@ top-gds:
 
 # Timing repair on the routed database with extracted parasitics, as a flow variant of its own, then its
 # final reports and GDS
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/eco
+# A trial runs it on another variant's routed database: make top-eco TOP_RESULTS=... TOP_ECO_VARIANT=...
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/$(TOP_ECO_VARIANT)
 TOP_ECO_HOLD_MARGIN ?= 0.05
 # Setup margins of the functional repair and of the last one before routing
 # Routing every net again after the repairs cost 0.18 ns of setup in a trial on the earlier database, and a
@@ -81,27 +83,30 @@ TOP_ECO_SETUP_MARGIN ?= 0.35
 TOP_ECO_FINAL_SETUP_MARGIN ?= 0.3
 # Enable slack that the clock gates' skew aims at. One gate's enable, +0.22 ns before routing, read -0.17 ns after.
 TOP_ECO_GATE_SLACK ?= 0.45
+# Gated registers stay within 0.35 ns of the mean clock arrival, under capture's port-skew limit of 0.5 ns
+TOP_ECO_GATE_LATE_LIMIT ?= 0.35
 # Extraction as sign-off reads the top: the kit's OpenRCX rules, its via resistances in ohms ('signoff help
 # layout') and capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 TOP_ECO_RC = ECO_SIGNOFF_RC=1 ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   ECO_CUT_RESISTANCE="Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2" \
   ECO_CORNER_SCALES="slow 1.12 fast 0.88" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_UNROUTE=1
-# Three sessions: the functional repair, hold repair under the shift constraints, then a last setup repair
-# and the routing. A fourth renames the nets that share an instance's name.
+# Three sessions: the clock tune and the functional repair, hold repair under the shift constraints, then a last
+# setup repair and the routing. A fourth renames the nets that share an instance's name.
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route_in.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ECO_RC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_GATE_SLACK=$(TOP_ECO_GATE_SLACK) ECO_SAVE_ODB=eco_func.odb \
-	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_repair
+	$(TOP_ECO_RC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_GATE_SLACK=$(TOP_ECO_GATE_SLACK) ECO_GATE_LATE_LIMIT=$(TOP_ECO_GATE_LATE_LIMIT) \
+	  ECO_CLOCK_TCL=$(abspath flow/iona_spmv/clock_tune.tcl) ECO_SAVE_ODB=eco_func.odb \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_repair
 	$(TOP_ECO_RC) ECO_MODE_ODB_IN=eco_func.odb ECO_MODE_ODB_OUT=eco_shift.odb ECO_MODE_SDC=$(abspath flow/sdc/iona_spmv_shift.sdc) \
-	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_mode_hold.tcl) RUN_LOG_NAME_STEM=eco_shift_hold
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_mode_hold.tcl) RUN_LOG_NAME_STEM=eco_shift_hold
 	$(TOP_ECO_RC) ECO_ROUTE_ODB=eco_shift.odb ECO_FINAL_SETUP=$(TOP_ECO_FINAL_SETUP_MARGIN) \
-	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_names.tcl) RUN_LOG_NAME_STEM=eco_names
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_names.tcl) RUN_LOG_NAME_STEM=eco_names
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database
 TOP_VIEWS = $(TOP_WORK)/views

@@ -27,6 +27,12 @@ if { [info exists ::env(ECO_UNROUTE)] } {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 }
+# A level's own clock adjustments on the extracted parasitics, ahead of the repairs (ECO_CLOCK_TCL)
+if { [info exists ::env(ECO_CLOCK_TCL)] } {
+  source $::env(ECO_CLOCK_TCL)
+  report_worst_slack -max
+  report_worst_slack -min
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 set ::gate_skew_extracted 1
 source $::env(COMMON_DIR)/gate_skew.tcl

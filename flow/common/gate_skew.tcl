@@ -22,6 +22,9 @@ proc gated_registers { gate } {
   while { [llength $pending] > 0 } {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         continue
@@ -56,7 +59,47 @@ set wanted [expr {[info exists ::env(ECO_GATE_SLACK)] ? $::env(ECO_GATE_SLACK) *
 set wanted [expr {max($wanted, $skew_margin)}]
 set late [expr {[info exists ::env(ECO_GATE_SLACK)] ? $wanted : 0.0}]
 
+# ECO_GATE_LATE_LIMIT keeps the gated registers within that much of the mean clock arrival of all registers,
+# since at the top every register is a port register in capture mode and sign-off holds each to 0.5 ns of the mean.
+proc latest_clock_arrival { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  return [expr {$path eq "NULL" ? "" : [$path arrival]}]
+}
+proc gated_latest { registers } {
+  set latest 0.0
+  foreach register $registers {
+    set clock_pin [get_pins -quiet [$register getName]/CLK]
+    if { [llength $clock_pin] == 1 } {
+      set time [latest_clock_arrival $clock_pin]
+      if { $time ne "" } {
+        set latest [expr {max($latest, $time)}]
+      }
+    }
+  }
+  return $latest
+}
+
 refresh_parasitics
+set late_limit ""
+if { [info exists ::env(ECO_GATE_LATE_LIMIT)] } {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set time [latest_clock_arrival $pin]
+    if { $time ne "" } {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  set late_limit [expr {$sum / $count + $::env(ECO_GATE_LATE_LIMIT) * 1e-9}]
+  puts [format "Gate skew: gated registers stay before %.3f ns" [expr {1e9 * $late_limit}]]
+}
 set skewed 0
 foreach gate [$block getInsts] {
   if { [[$gate getMaster] findMTerm GATE] eq "NULL" } {
@@ -72,6 +115,9 @@ foreach gate [$block getInsts] {
   lassign [$gate getLocation] x y
   set added 0
   while { $slack < $wanted && $room > 0.15e-9 && $added * 0.1e-9 < $skew_limit } {
+    if { $late_limit ne "" && [gated_latest $registers] + 0.15e-9 > $late_limit } {
+      break
+    }
     set clock_net [[$gate findITerm CLK] getNet]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$clock_net getName]] -load_pins [get_pins [$gate getName]/CLK] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

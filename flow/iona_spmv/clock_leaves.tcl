@@ -203,3 +203,78 @@ dict for {name sinks} $leaf_nets {
   }
 }
 puts [format "Clock leaves: %d sinks moved to a nearer buffer, %d chained with %d buffers, target %.3f ns" $moved $chained [llength $::chain_nets] [expr {1e9 * $target}]]
+
+# Late leaves
+# Once the phase trees were balanced at the slow corner, the result queue's memory output registers, in a row of
+# their own under the memory, came out 0.62 ns after the mean in phase 4: their branch of the tree ends in a wire
+# buffer and a leaf buffer that drives the whole row. A leaf buffer whose registers arrive, on average, over
+# 0.3 ns after the mean takes its input instead from the buffer of its tree, or a chain from it, whose arrival
+# and chain bring the registers nearest the mean. Leaves behind a clock gate are left alone.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set late_limit 0.3e-9
+set late_leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  set time [slow_arrival $pin clk]
+  if { $time ne "" } {
+    dict lappend late_leaves [[$iterm getNet] getName] $time
+  }
+}
+set late_moved 0
+dict for {name times} $late_leaves {
+  set mean_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if { $mean_time <= $target + $late_limit } {
+    continue
+  }
+  set leaf [[[$block findNet $name] getFirstOutput] getInst]
+  if { ![string match {sg13g2_buf_*} [[$leaf getMaster] getName]] } {
+    continue
+  }
+  set leaf_input [$leaf findITerm A]
+  set below [expr {$mean_time - [slow_arrival [get_pins [$leaf getName]/A] clk]}]
+  set excluded [concat [list $leaf] [tree_buffers $leaf]]
+  lassign [$leaf_input getAvgXY] found x y
+  set root [tree_root $leaf]
+  set best ""
+  set best_error 1.0
+  foreach start [concat [list $root] [tree_buffers $root]] {
+    if { [lsearch -exact $excluded $start] >= 0 } {
+      continue
+    }
+    set output [expr {[$start findITerm X] ne "NULL" ? [$start findITerm X] : [$start findITerm GCLK]}]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" || [load_count [$output getNet]] >= $fanout_limit } {
+      continue
+    }
+    set arrival [slow_arrival [get_pins [$start getName]/[[$output getMTerm] getName]] clk]
+    if { $arrival eq "" } {
+      continue
+    }
+    lassign [$output getAvgXY] found start_x start_y
+    set stages [expr {int(ceil((abs($x - $start_x) + abs($y - $start_y)) / double($::chain_step)))}]
+    set error [expr {abs($arrival + $stages * $stage_delay + $below - $target)}]
+    if { $error < $best_error } {
+      set best $output
+      set best_error $error
+    }
+  }
+  if { $best eq "" } {
+    continue
+  }
+  set old_net [$leaf_input getNet]
+  lassign [$best getAvgXY] found start_x start_y
+  if { abs($x - $start_x) + abs($y - $start_y) <= $near } {
+    $leaf_input disconnect
+    $leaf_input connect [$best getNet]
+    drop_dead_buffers $old_net [$best getInst]
+  } else {
+    chain_loads $best [list $leaf_input] "clock_late_$late_moved"
+  }
+  puts [format "Clock leaves: leaf %s, registers %.3f ns after the mean, now fed from %s" [$leaf getName] \
+    [expr {1e9 * ($mean_time - $target)}] [[$best getInst] getName]]
+  incr late_moved
+}
+puts "Clock leaves: $late_moved late leaf buffers fed earlier"

@@ -96,4 +96,4 @@ $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(TOP_DIR)/scan_distri
   $(TOP_DIR)/chains.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl \
   $(TOP_DIR)/clock_leaves.tcl $(TOP_DIR)/early_registers.tcl $(TOP_DIR)/hk_tree_delay.tcl $(TOP_DIR)/clock_procs.tcl \
-  $(TOP_DIR)/chains.tcl
+  $(TOP_DIR)/chains.tcl $(TOP_DIR)/phase_balance.tcl

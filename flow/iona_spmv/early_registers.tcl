@@ -1,13 +1,14 @@
 # Early registers
 # In capture mode every scan flop takes scan_en, so every register is a port register, and sign-off holds each
 # one to 0.5 ns of the mean clock arrival at the slow corner. The tree builder balances each phase tree on its
-# own, and the merge phase's registers came out up to 0.75 ns before the mean of all. The registers over 0.4 ns
-# early on each leaf net move behind a delay buffer at its driver, in up to eight rounds. This delays only the
-# outliers, where a buffer at a phase combiner would move every register of the phase and its paths.
+# own, and the merge phase's registers came out up to 0.75 ns before the mean of all. After the phase trees are
+# balanced (phase_balance.tcl), the registers over 0.3 ns early on each leaf net move behind a delay buffer at its
+# driver, in up to twelve rounds. With 0.4 ns here, routing left the earliest registers 0.61 ns before the mean at
+# sign-off. This delays only the outliers; whole phases are balanced at their combiners.
 source $::env(TOP_DIR)/clock_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set early_limit 0.4e-9
+set early_limit 0.3e-9
 
 # Slow-corner arrival of clk at every register below a core combiner, by leaf net
 proc leaf_arrivals {} {
@@ -43,11 +44,13 @@ proc mean_arrival { leaves } {
   return [expr {$sum / $count}]
 }
 
-estimate_parasitics -placement
+if { ![info exists ::clock_tune_extracted] } {
+  estimate_parasitics -placement
+}
 set leaves [leaf_arrivals]
 set mean [mean_arrival $leaves]
 set added 0
-for { set round 0 } { $round < 8 } { incr round } {
+for { set round 0 } { $round < 12 } { incr round } {
   set early {}
   dict for {name items} $leaves {
     set pins {}
@@ -70,10 +73,12 @@ for { set round 0 } { $round < 8 } { incr round } {
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -load_pins [get_pins $pins] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name early_delay_$added -net_name early_delay_net_$added
+      -buffer_name ${::clock_cell_prefix}early_delay_$added -net_name ${::clock_cell_prefix}early_delay_net_$added
     incr added
   }
-  estimate_parasitics -placement
+  if { ![info exists ::clock_tune_extracted] } {
+    estimate_parasitics -placement
+  }
   set leaves [leaf_arrivals]
   set mean [mean_arrival $leaves]
 }

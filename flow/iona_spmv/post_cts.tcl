@@ -16,6 +16,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 source $::env(COMMON_DIR)/clock_fanout.tcl
+source $::env(TOP_DIR)/phase_balance.tcl
 source $::env(TOP_DIR)/clock_leaves.tcl
 source $::env(TOP_DIR)/hk_tree_delay.tcl
 source $::env(TOP_DIR)/early_registers.tcl
