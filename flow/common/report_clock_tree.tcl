@@ -4,7 +4,7 @@ if { [info commands ::clock_arrival::edges] eq "" } {
   source /opt/signoff/sdc.tcl
 }
 
-# Find each phase combiner from its shift clock port, through the buffers on the port's net
+# Find each phase combiner from its shift clock port, through the buffers and delay cells on the port's net
 array set ::combiner_phase {}
 foreach bterm [$block getBTerms] {
   if { ![regexp {^scan_clk\[(\d+)\]$} [$bterm getName] -> phase] } {
@@ -19,7 +19,8 @@ foreach bterm [$block getBTerms] {
         continue
       }
       set inst [$iterm getInst]
-      if { [string match {sg13g2_buf_*} [[$inst getMaster] getName]] } {
+      # Buffers and the delay cells that the phase balance puts in front of a combiner's scan clock input
+      if { [string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [string match {sg13g2_dlygate*} [[$inst getMaster] getName]] } {
         lappend pending [[$inst findITerm X] getNet]
       } else {
         set ::combiner_phase([$inst getName]) $phase
