@@ -432,23 +432,30 @@ Clock trees
 
 Each combiner drives a tree of its own, and the tree builder balances the
 trees of one clock against each other and, at the top, against the lanes'
-clock latency from their timing views. In shift mode the scan clocks enter at
-the combiners, so the trees that share a scan clock but not a functional
-clock are balanced by the flow itself. The top's housekeeping tree shares
-phase 0 with the core tree of phase 0, and after the tree is built the flow
-adds buffers at the housekeeping combiner's output until its mean latency from
-the ``scan_clk[0]`` port matches the core tree's at the slow corner, on
-placement parasitics. The housekeeping flops are stitched last in their phase
-segment, so the chains cross from the core tree into the housekeeping tree
-and never back.
+clock latency from their timing views. At the slow corner it left the top's
+five phase trees 0.47 ns apart, and in shift the scan clocks enter at the
+combiners, so the trees that share a scan clock but not a functional clock are
+not balanced by it at all. After the tree is built, the top's flow therefore:
 
-In the routed top of ``runs/top_signoff.rst`` the housekeeping flops' phase 0
-clock arrives 0.40 ns after the mean of the core's phase 0 flops at the slow
-corner (3.906 against 3.504 ns) and 0.19 ns after it at the fast corner
-(1.695 against 1.503 ns). Each crossing from a core flop into a housekeeping
-flop is therefore a hold path with that skew against it. Sign-off finds five
-of them short of hold in shift at the fast corner, by up to 0.106 ns, and one
-at the slow corner, by 0.064 ns. These are open.
+- delays the ``clk`` input of each phase combiner until the phases' mean
+  arrivals at the slow corner lie within 0.07 ns (this input carries only
+  ``clk``);
+- delays the scan clock input of each combiner of a phase until its registers
+  take the phase's shift clock with the latest combiner's, and each lane's
+  ``scan_clk`` pin until it takes the phase with the latest lane (these carry
+  only the scan clocks);
+- adds buffers at the housekeeping combiner's output until its registers take
+  phase 0 with the core's phase 0 registers;
+- moves sinks far from their leaf to a nearer leaf or a chain, feeds leaves
+  whose registers arrive over 0.3 ns after the mean from an earlier buffer of
+  their tree, and delays registers over 0.3 ns before the mean at their leaf.
+
+Those steps run on placement parasitics, which misjudge long wires against
+cells, so the repair stage runs the balance and the early-register delay once
+more on the routed wires, extracted as sign-off extracts them, before any
+repair (``runs/top_phase_balance.rst``). The housekeeping flops are stitched
+last in their phase segment, so the chains cross from the core tree into the
+housekeeping tree and never back.
 
 The table below gives the trees as built, from the sign-off runs of
 ``runs/lane_signoff_pass.rst`` and ``runs/top_signoff.rst``. Each figure is

@@ -1,5 +1,28 @@
 # Parasitics for the repair stage
 
+# Give every net that shares its name with an instance a name of its own (a _net suffix)
+# The repeater chains of the top's scan controls and clock leaves gave each new net its buffer's name. The
+# timer then found no parasitics for those nets in the extracted SPEF, and the repair stage timed the chains
+# without wire: a clock leaf's chain of five repeaters read 0.65 ns faster than at sign-off, and a scan clock
+# chain made phase 0 read 1.2 ns early. A Verilog netlist cannot hold such a pair either (eco_names.tcl).
+proc eco_rename_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] eq "NULL" } {
+      continue
+    }
+    set new "${name}_net"
+    if { [$block findNet $new] ne "NULL" } {
+      utl::error FLW 964 "Net $new exists already"
+    }
+    $net rename $new
+    incr renamed
+  }
+  puts "Net names: $renamed nets renamed"
+}
+
 # Extract the routed wires and read them at every corner
 # With ECO_SIGNOFF_RC set, extraction follows sign-off: its rules (ECO_RCX_RULES), its via resistances
 # (ECO_CUT_RESISTANCE, pairs of cut layer and ohms) and its scaling of capacitance per corner (ECO_CORNER_SCALES,

@@ -9,6 +9,7 @@ if { ![info exists ::env(ECO_SETUP_MARGIN)] } {
 
 # Read parasitics of the routed wires at both corners
 source $::env(COMMON_DIR)/eco_parasitics.tcl
+eco_rename_nets
 eco_parasitics
 report_worst_slack -max
 report_worst_slack -min

@@ -8,6 +8,8 @@ if { [info exists ::env(ECO_ROUTE_ODB)] } {
 }
 source $::env(COMMON_DIR)/eco_parasitics.tcl
 if { [info exists ::env(ECO_ROUTE_ODB)] } {
+  # The first session's extraction, then the placement estimate for the nets that the repairs added or changed
+  eco_saved_parasitics
   eco_unroute
   report_worst_slack -max
   report_worst_slack -min
