@@ -7,14 +7,16 @@ Iona-SPMV is delivered as one hard block, ``iona_spmv``, 4,979.52 by
 gives what your chip must provide around it. The behaviour at the ports is
 specified in the interface document.
 
-The block is not signed off: two clock items and the flat phase spacing are
-open (see the README and the end of this note). The outline, the rails and
-taps, the IR drop, the scan protocol's budgets and the closing figures come
-from the rebuilt databases (``runs/lane_frozen_rtl.rst`` and
-``runs/top_closure.rst``). The tables of clock latency and skew and of port
-slack were measured on the earlier databases (``runs/top_signoff.rst`` and
-``runs/lane_signoff_pass.rst``) and were not measured again, so treat them as
-approximate. What fails or was not checked is listed at the end.
+This note describes release 1.0 (commit 39c3c73). The block is not signed
+off: the clocks item (port skew in capture and in shift) and the flat phase
+spacing are open (see the README and the end of this note). The outline, the
+rails and taps, the IR drop, the scan protocol's budgets, the clock latency
+and skew and the closing figures come from the release run, one
+``make signoff`` from a clean checkout (``runs/release_1_0.rst``), whose
+databases equal those of ``runs/lane_frozen_rtl.rst`` and
+``runs/top_closure.rst``. The port slack figures further down were measured on
+an earlier database (``runs/top_signoff.rst``) and were not measured again, so
+treat them as approximate. What fails or was not checked is listed at the end.
 
 Outline and pins
 ----------------
@@ -176,7 +178,7 @@ balanced against that mean.
 
 ``clk`` and ``hk_clk`` are timed in functional and capture mode, and the
 trees are the same in both. The figures below cover the top's registers in
-its sign-off run, which include every register behind a port.
+the release's sign-off run, which include every register behind a port.
 
 .. list-table::
    :header-rows: 1
@@ -188,24 +190,26 @@ its sign-off run, which include every register behind a port.
      - Mean arrival (earliest, latest), fast
    * - ``clk``
      - 5,387
-     - 4.644 ns (4.012, 5.127)
-     - 2.009 ns (1.792, 2.187)
+     - 4.774 ns (4.163, 5.240)
+     - 2.061 ns (1.803, 2.241)
    * - ``hk_clk``
      - 96
-     - 3.499 ns (3.461, 3.535)
-     - 1.538 ns (1.515, 1.559)
+     - 3.795 ns (3.733, 3.854)
+     - 1.675 ns (1.645, 1.697)
 
 The lanes' registers are balanced against the top's through the lanes'
 timing views. In functional mode every register on a ``clk`` port path lies
-within 0.374 ns of the mean at the slow corner (the specification's limit is
+within 0.348 ns of the mean at the slow corner (the specification's limit is
 0.5 ns). In capture every scan flop takes ``scan_en``, so every register is a
-port register, and 178 of 5,387 lie up to 0.632 ns from the mean, which is
-open. The ``hk_clk`` port registers lie within 0.038 ns.
+port register, and 176 of 5,387 lie up to 0.611 ns from the mean, which is
+open. The ``hk_clk`` port registers lie within 0.062 ns. In shift the port
+registers of ``scan_clk[0]`` lie up to 1.459 ns from their mean (limit
+1.2 ns, open), those of the other phases within 0.09 ns.
 
 In shift each phase reaches every register of the block (top and lanes)
 within the window below after its own edge at the pin. These figures are from
-``make phase-spacing``, in one timer session with both levels' netlists and
-parasitics and with the derates applied.
+``make phase-spacing`` in the release run, in one timer session with both
+levels' netlists and parasitics and with the derates applied.
 
 .. list-table::
    :header-rows: 1
@@ -215,20 +219,20 @@ parasitics and with the derates applied.
      - Window at the registers, slow
      - Window at the registers, fast
    * - ``scan_clk[0]``
-     - 2.066 to 4.151 ns
-     - 0.883 to 1.806 ns
+     - 2.272 to 4.513 ns
+     - 0.939 to 1.959 ns
    * - ``scan_clk[1]``
-     - 2.389 to 3.765 ns
-     - 0.972 to 1.599 ns
+     - 2.392 to 4.095 ns
+     - 0.977 to 1.728 ns
    * - ``scan_clk[2]``
-     - 2.287 to 3.664 ns
-     - 0.934 to 1.618 ns
+     - 2.507 to 4.084 ns
+     - 1.010 to 1.712 ns
    * - ``scan_clk[3]``
-     - 2.931 to 4.146 ns
-     - 1.205 to 1.833 ns
+     - 2.928 to 4.382 ns
+     - 1.186 to 1.876 ns
    * - ``scan_clk[4]``
-     - 2.665 to 3.683 ns
-     - 1.076 to 1.589 ns
+     - 2.960 to 4.165 ns
+     - 1.189 to 1.775 ns
 
 The timing views of the block (Liberty) carry the arcs of every mode with the
 test controls left free. Set ``scan_mode``, ``scan_en`` and the clocks by case
@@ -428,8 +432,9 @@ each lane's ``scan_en`` pin, counted against the lane's mean clock arrival,
 and each lane keeps 6.91 ns for its own distribution. The split was made
 because flat timing across both levels, with each level given the whole
 window, missed capture setup by 0.467 ns at the slow corner from ``scan_en``
-into the lanes' clock gates. The figures in this document come from
-databases built before the split.
+into the lanes' clock gates. The release was built with the split, and its
+flat timing reads +0.580 ns of capture setup into the lanes at the slow
+corner.
 
 Views
 -----
@@ -497,14 +502,15 @@ the fast corner uses them.
    * - ``make signoff``
      - ``handoff``, then ``signoff`` at both levels and every own check
 
-A rebuild from the sources takes several hours.
+A rebuild from the sources took 3 h 58 min in the release run.
 
 Open items and what was not checked
 -----------------------------------
 
 The lane passes its whole sign-off run. The top passes setup and hold in
 every mode and corner, slew, capacitance and fanout, and clock-pin slew, and
-misses two clock items, each in ``signoff/pending`` with its figure:
+misses two clock items, each in the release's ``signoff/pending`` with its
+figure:
 
 * port-register skew in capture, 0.611 ns on 176 registers (limit 0.5 ns),
 * port-register skew in shift on ``scan_clk[0]``, 1.459 ns on one register

@@ -453,15 +453,20 @@ not balanced by it at all. After the tree is built, the top's flow therefore:
 Those steps run on placement parasitics, which misjudge long wires against
 cells, so the repair stage runs the balance and the early-register delay once
 more on the routed wires, extracted as sign-off extracts them, before any
-repair (``runs/top_phase_balance.rst``). The housekeeping flops are stitched
+repair (``runs/top_phase_balance.rst``). There the lanes' ``scan_clk`` pins
+are delayed until each lane's registers take a phase with the top's core
+registers of that phase, from the lane's own latency per phase, which the
+lane's views carry (``iona_lane_phases.txt``, written by
+``flow/common/phase_latency.tcl``). The housekeeping flops are stitched
 last in their phase segment, so the chains cross from the core tree into the
 housekeeping tree and never back.
 
-The table below gives the trees as built, from the sign-off runs of
-``runs/lane_signoff_pass.rst`` and ``runs/top_signoff.rst``. Each figure is
-the mean arrival at the level's own registers after the level's clock pin,
-with the spread from the earliest to the latest register in brackets. For a
-lane the arrival counts from the lane's pins.
+The table below gives the trees as built in release 1.0, from the release
+run's sign-off reports (``runs/release_1_0.rst``), before the phase balance
+above was added to the flow. Each figure is the mean arrival at the level's
+own registers after the level's clock pin, with the spread from the earliest
+to the latest register in brackets. For a lane the arrival counts from the
+lane's pins.
 
 .. list-table::
    :header-rows: 1
@@ -473,36 +478,40 @@ lane the arrival counts from the lane's pins.
      - Fast corner
    * - lane
      - ``clk``
-     - 2.318 ns (0.501)
-     - 0.936 ns (0.216)
+     - 2.310 ns (0.533)
+     - 0.942 ns (0.226)
    * - lane
      - ``scan_clk[0]`` to ``[4]``
-     - 1.617 to 2.233 ns (at most 0.501)
-     - 0.653 to 0.903 ns (at most 0.216)
+     - 1.540 to 2.202 ns (at most 0.412)
+     - 0.629 to 0.894 ns (at most 0.175)
    * - top
      - ``clk``
-     - 4.644 ns (1.114)
-     - 2.009 ns (0.395)
+     - 4.774 ns (1.077)
+     - 2.061 ns (0.438)
    * - top
      - ``hk_clk``
-     - 3.499 ns (0.074)
-     - 1.538 ns (0.044)
+     - 3.795 ns (0.121)
+     - 1.675 ns (0.052)
    * - top
      - ``scan_clk[0]`` to ``[4]``
-     - 3.187 to 3.582 ns (at most 1.760)
-     - 1.357 to 1.542 ns (at most 0.784)
+     - 3.637 to 3.868 ns (at most 1.899)
+     - 1.522 to 1.680 ns (at most 0.874)
 
 The phases rise 8 ns apart at the pins, and the spacing at the flops is 8 ns
 less the difference between the latest clock arrival of one phase and the
-earliest of the next. ``make phase-spacing`` measured it on the same
-databases, with both levels in one timer session and the derates applied. The
-least spacing is 6.449 ns within the top, 6.807 ns within a lane and 6.238 ns
-across the whole block at the slow corner (7.293, 7.489 and 7.166 ns at the
-fast corner), against the specification's 6 ns.
+earliest of the next. ``make phase-spacing`` measured it in the release run,
+with both levels in one timer session and the derates applied. The least
+spacing is 6.107 ns within the top, 6.999 ns within a lane and 5.879 ns
+across the whole block at the slow corner (7.165, 7.592 and 7.018 ns at the
+fast corner), against the specification's 6 ns: phase 0's housekeeping
+registers take their clock up to 4.513 ns after the edge, and phase 1 reaches
+lane 2's registers from 2.392 ns. The repair stage's tune now lines the
+lanes' registers up with the top's in each phase for this reason.
 
-The functional constraints hold the scan clocks at 0, so the flow buffers the
-scan clock nets in a repair of their own, with every other net held, and puts
-a strong buffer beside each lane's ``scan_clk`` pin.
+The functional constraints hold the scan clocks and ``scan_mode`` at 0, so no
+repair buffers their nets. After placement the top's flow builds a chain of
+strong repeaters from each port's buffer to every group of far loads
+(``flow/iona_spmv/scan_distribution.tcl``).
 
 Timing repair
 ~~~~~~~~~~~~~

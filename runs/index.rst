@@ -109,6 +109,22 @@ follows the table.
      - 0
      - 0
      - 723,389 um2, 34,092 cells
+   * - release 1.0, ``make signoff`` from a clean checkout of 39c3c73
+     - both levels, GDS, signoff (lane PASS, top OPEN)
+     - +0.208
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 723,389 um2, 34,092 cells
+   * - top, phase balance and clock tune (trial)
+     - routed, repaired, signoff slack, clocks, electrical
+     - -0.035
+     - -0.04
+     - +0.000
+     - 0
+     - not run
+     - 1 endpoint over; clocks pass
 
 Records
 -------
@@ -130,3 +146,5 @@ Records
    top_closure
    top_worst_paths
    handoff_excerpts
+   release_1_0
+   top_phase_balance

@@ -11,19 +11,28 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 
 ![Top level routed, with the four lane partitions as abstracts](runs/iona_spmv_routed.png)
 
-**Status: the lane is signed off, the top is not.** The lane partition,
-rebuilt from the frozen RTL, passes a whole `signoff` run (SIGNOFF PASS,
-`runs/lane_frozen_rtl.rst`). The top level, rebuilt on that lane, routed and
-repaired, passes setup and hold in every mode at every corner, slew,
-capacitance and fanout, DRC and LVS and the rest of its `signoff` run, and
-misses two clock items: port skew in capture (0.611 ns against 0.5 ns on 176
-registers) and in shift (1.459 ns against 1.2 ns on one register). That whole
-run also reported slack and electrical as failed, only because it still
-carried their pending rows from the earlier database. With those rows removed,
-`signoff run --only slack,electrical,clocks` passes slack and electrical. The
-project's own checks pass except flat phase spacing (5.879 ns against 6 ns).
-Every miss is listed with its figure and cause in `signoff/pending`, and the
-runs are recorded in `runs/` (`runs/top_closure.rst`).
+**Status: release 1.0 (commit 39c3c73); the lane is signed off, the top is
+not.** One `make signoff` from a clean checkout of 39c3c73, with `build/`
+empty, rebuilt both levels and the hand-off and ran `signoff` and every own
+check (`runs/release_1_0.rst`). The lane partition passes its whole run
+(SIGNOFF PASS). The top level passes setup and hold in every mode at every
+corner, slew, capacitance and fanout, DRC, LVS and the rest, and its verdict
+is SIGNOFF OPEN on one item, clocks: port skew in capture (0.611 ns against
+0.5 ns on 176 registers) and in shift (1.459 ns against 1.2 ns on one
+register). The project's own checks pass except flat phase spacing (5.879 ns
+against 6 ns). These misses are listed with their figures and causes in the
+release's `signoff/pending`.
+
+**After the release:** the top's flow now balances the phase trees at the
+slow corner and tunes the clocks again on the routed wires in its repair stage
+(`runs/top_phase_balance.rst`). On the release's own placed top, carried
+through the new tree, routing and repair stages, `signoff run --only
+slack,clocks,electrical` passed clocks (both port-skew items) and electrical,
+and missed setup by 0.035 ns on one endpoint; flat phase spacing read 5.918 ns
+before the lanes' scan clocks were lined up with the top's. These are
+stage-by-stage trial runs of the commits after 39c3c73, not a release, and
+`signoff/pending` at the head of the repository carries their figures. No
+clean `make signoff` of those commits has finished.
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
 change needs a reason from a report, a review or a failing test. Both levels
@@ -31,10 +40,10 @@ are now built from the frozen RTL.
 
 ## Targets and results
 
-The figures come from the whole `signoff` runs and the project's own checks
-on commit abd0fb7: the lane's run of `runs/lane_frozen_rtl.rst` and the
-top's of `runs/top_closure.rst`. They were made stage by stage, not by one
-`make signoff` from a clean checkout.
+The figures come from release 1.0: one `make signoff` from a clean checkout
+of commit 39c3c73 (`runs/release_1_0.rst`), the whole `signoff` run at each
+level and the project's own checks. They equal those of the stage-by-stage
+runs that preceded it (`runs/lane_frozen_rtl.rst`, `runs/top_closure.rst`).
 
 | Target | Specification | Lane partition | Top level |
 |---|---|---|---|
@@ -70,6 +79,32 @@ about 5,480 flops against an estimate of 4,000, and its count includes the anten
 diodes at the partition boundaries, the repeaters of the scan controls and the
 hold buffers.
 
+## Release 1.0
+
+- Commit: 39c3c73. Built by one `make signoff JOBS=8` from a clean checkout
+  with `build/` empty, 3 h 58 min on this machine (`runs/release_1_0.rst`).
+- Lane partition `iona_lane`: SIGNOFF PASS, 29 checks passed.
+- Top level `iona_spmv`: SIGNOFF OPEN, 29 checks passed, clocks open. Not
+  signed off; released from its routed and repaired database.
+- Pending rows of the release (`signoff/pending` at 39c3c73):
+  - `iona_spmv:clocks`: port skew in capture 0.611 ns on 176 of 5,387
+    registers (limit 0.5 ns), and in shift on `scan_clk0` 1.459 ns on
+    `ret_data[123]` (limit 1.2 ns). The causes, read after the release, are
+    in `runs/top_phase_balance.rst`: the phase trees lay 0.65 ns apart at the
+    slow corner, and a cloned phase 0 combiner left 48 registers 1.45 ns early
+    in shift.
+  - `phase_spacing`: 5.879 ns from phase 0 to 1 across both levels at the
+    slow corner (at least 6.0 ns).
+- Views handed over, per level, from `make handoff` in `build/handoff/`: the
+  final OpenROAD database, GDS (the top merged with the lane), LEF, Verilog
+  netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for
+  func, shift and capture, timing reports of every mode at the slow and fast
+  corners, and IR drop of the functional and shift cases; 48 files in its
+  manifest. Excerpts: `runs/handoff_excerpts.rst`, `runs/top_worst_paths.rst`,
+  `runs/lane_worst_paths.rst`.
+- Figures that rest on the SRAMs' typical-only power tables or on simulated
+  activity without cell delays (power, IR drop) are estimates.
+
 ## Using the repository
 
 The repository needs the machine's EDA tools on `PATH`: OpenROAD-flow-scripts
@@ -90,8 +125,9 @@ holds it to the floorplan and scan targets (and shows that check failing on a
 spoiled copy), and runs `signoff run --early` at both levels.
 
 `make signoff` rebuilds both levels from the sources to GDS, with the
-routed-database repair stage, writes the hand-off views, runs `signoff` on
-both levels and then the project's own checks. It takes several hours.
+routed-database repair stage, writes the hand-off views, and runs `signoff` on
+both levels beside the project's own checks. The release run took 3 h 58 min,
+with the checks one after another.
 
 | Target | What it does |
 |---|---|
