@@ -65,7 +65,8 @@ lane-eco:
 	  RUN_LOG_NAME_STEM=eco_timing
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
-# Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database
+# Abstract, timing views and parasitics per corner, constraints per mode, netlist and GDS, from the final database,
+# and the clock latency of the lane's registers, by which the top lines the lanes up with its own registers
 lane-views:
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) VIEW_SDC=$(abspath flow/sdc/iona_lane_views.sdc) \
@@ -74,6 +75,10 @@ lane-views:
 	for mode in func shift capture; do \
 	  VIEW_MODE=$$mode VIEW_DIR=$(LANE_VIEWS) MODE_SDC=$(abspath flow/sdc/iona_lane_$$mode.sdc) \
 	    $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(LANE_VIEWS) MODE_SDC=$(abspath flow/sdc/iona_lane_$$mode.sdc) \
+	    $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/clock_latency.tcl) RUN_LOG_NAME_STEM=views_latency_$$mode || exit 1; \
 	done
 	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_VIEWS)/iona_lane.gds
 	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_VIEWS)/iona_lane.v

@@ -22,6 +22,7 @@ top-lane-views:
 	if [ "$(words $(wildcard $(addprefix $(TOP_LANE_ROUTED)/,$(TOP_LANE_VIEW_FILES))))" = "$(words $(TOP_LANE_VIEW_FILES))" ]; then \
 	  echo "top-lane-views: copying the routed lane's views from $(TOP_LANE_ROUTED)"; \
 	  for file in $(TOP_LANE_VIEW_FILES); do cp $(TOP_LANE_ROUTED)/$$file $(TOP_WORK)/lane_views/ || exit 1; done; \
+	  cp $(TOP_LANE_ROUTED)/iona_lane_latency_func.txt $(TOP_LANE_ROUTED)/iona_lane_latency_shift.txt $(TOP_WORK)/lane_views/ || exit 1; \
 	else \
 	  if [ -z "$(TOP_LANE_DB)" ]; then echo "top-lane-views: the lane has no database yet"; exit 1; fi; \
 	  echo "top-lane-views: writing views from $(TOP_LANE_DB)"; \
@@ -99,7 +100,8 @@ top-eco:
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_RC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_GATE_SLACK=$(TOP_ECO_GATE_SLACK) ECO_GATE_LATE_LIMIT=$(TOP_ECO_GATE_LATE_LIMIT) \
-	  ECO_CLOCK_TCL=$(abspath flow/iona_spmv/clock_tune.tcl) ECO_SAVE_ODB=eco_func.odb \
+	  ECO_CLOCK_TCL=$(abspath flow/iona_spmv/clock_tune.tcl) ECO_LANE_LATENCY="$(TOP_WORK)/lane_views/iona_lane_latency_func.txt $(TOP_WORK)/lane_views/iona_lane_latency_shift.txt" \
+	  ECO_SAVE_ODB=eco_func.odb \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_repair
 	$(TOP_ECO_RC) ECO_MODE_ODB_IN=eco_func.odb ECO_MODE_ODB_OUT=eco_shift.odb ECO_MODE_SDC=$(abspath flow/sdc/iona_spmv_shift.sdc) \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_mode_hold.tcl) RUN_LOG_NAME_STEM=eco_shift_hold

@@ -147,6 +147,58 @@ tune read (slow corner, late arrivals):
    * - lane ``scan_clk`` pins
      - within 0.08 to 0.15 ns of each other per phase
 
+Trial runs
+----------
+
+Each trial took the top's placed database of the stage-by-stage build (the
+release run rebuilt the same database, figure for figure) through the new tree
+stage, routing and the repair stage, then ran ``signoff run --only slack,clocks,electrical`` on a copy of
+``signoff/iona_spmv.toml`` that points at the trial's database, and
+``make phase-spacing flat-timing`` with ``FLAT_TOP_DB`` set to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Trial
+     - Setup, hold (sign-off)
+     - Port skew capture, shift ``scan_clk0``
+     - Phase spacing (flat, slow)
+     - Flat timing
+   * - release 1.0
+     - +0.208, +0.011 ns
+     - 0.611, 1.459 ns (fail)
+     - 5.879 ns (fail)
+     - pass
+   * - phase balance and tune, chain nets unnamed in the SPEF, later sessions
+       on placement estimates (first routed trial, with the earlier
+       housekeeping model at the tree stage)
+     - -0.173, -0.167 ns (output hold in shift)
+     - 0.761 (late, behind clock-gate skew), 1.400 ns
+     - not run
+     - not run
+   * - names and parasitics fixed; housekeeping tree aimed at
+     - -0.035 (1 endpoint), +0.000 ns
+     - 0.336, 0.133 ns
+     - 5.918 ns (fail)
+     - not run
+   * - housekeeping left late, lanes' scan clocks lined up with the top's
+     - +0.038, +0.004 ns
+     - 0.318, 0.431 ns
+     - 6.630 ns
+     - fail: input hold -0.194 ns (slow), -0.138 ns (fast)
+
+In the last trial ``signoff`` passed slack (57 items), clocks (24 items, clock
+slew 85.5 ps at typical) and electrical (28 items). Flat timing failed on hold
+from the top's inputs, such as ``nz_tdata[107]`` into
+``u_stream_in.skid_index[95]``: across both levels the port budgets count from
+the mean clock arrival of all registers, lanes included, 4.527 ns, while the
+top's registers, moved later by the phase balance, took the clock at 5.1 to
+5.5 ns. The lanes' ``clk`` pins had been balanced by the tree builder against
+the top's registers before the balance. The repair stage now also delays each
+lane's ``clk`` pin until the lane's registers take ``clk`` with the top's core
+registers, from the lane's own latency (``iona_lane_latency_func.txt``).
+
 Attempts that failed on the way
 -------------------------------
 

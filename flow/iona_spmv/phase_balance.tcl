@@ -15,7 +15,9 @@
 #    phase's shift clock, on average, more than 0.1 ns before the latest combiner's. This path carries the scan
 #    clock only, so the functional and capture clocks are unchanged.
 # 3. lanes: delay cells or buffers at each lane's scan clock pin that the phase's clock reaches more than 0.08 ns
-#    before it reaches the latest lane.
+#    before it reaches the latest lane. In the repair stage the aim is instead the arrival that lines the lane's
+#    registers up with the top's core registers of the phase, from the lane's own latency (ECO_LANE_LATENCY),
+#    and the lanes' clk pins are lined up in the same way after step 1.
 # The steps run inside procedures, because the flow sources this file inside one of its own.
 source $::env(TOP_DIR)/clock_procs.tcl
 set ::phase_added 0
@@ -203,9 +205,13 @@ proc pb_scan_side {} {
           error "Phase balance: no register found below $name"
         }
         set latency($name) [expr {[dict get $sum $name] / [dict get $count $name]}]
-        set latest [expr {max($latest, $latency($name))}]
+        if { ![string match {*u_hk_clock*} $name] } {
+          set latest [expr {max($latest, $latency($name))}]
+        }
         lappend line "$name [pb_ns $latency($name)] ([dict get $count $name])"
       }
+      # The aim is the latest core combiner; the housekeeping one follows it when early, but a late one stays,
+      # since raising the core to it would move the whole phase later
       if { $round == 0 } {
         set target $latest
       }
@@ -231,6 +237,72 @@ proc pb_scan_side {} {
   }
 }
 
+# Mean clock latency of the lane's registers from its pins, per clock, from the lane's views (ECO_LANE_LATENCY,
+# written by flow/common/clock_latency.tcl)
+proc pb_lane_latency { clock } {
+  if { ![info exists ::pb_lane_latency] } {
+    foreach file $::env(ECO_LANE_LATENCY) {
+      set channel [open $file]
+      foreach line [split [read $channel] "\n"] {
+        if { [regexp {^(\S+) ([0-9.]+) \d+$} $line -> name latency] } {
+          set ::pb_lane_latency($name) [expr {$latency * 1e-9}]
+        }
+      }
+      close $channel
+    }
+  }
+  if { ![info exists ::pb_lane_latency($clock)] } {
+    error "Phase balance: $::env(ECO_LANE_LATENCY) give no latency for $clock"
+  }
+  return $::pb_lane_latency($clock)
+}
+
+# Lane pin arrival that lines a lane's registers up with the top's core registers of a phase, in the repair stage
+proc pb_lane_target { phase } {
+  set names [lmap name [pb_core_combiners] {expr {$::combiner_phase($name) == $phase ? $name : [continue]}}]
+  set times [shift_arrivals $phase [registers_below $names]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set latency [pb_lane_latency scan_clk$phase]
+  puts "Phase balance: scan clock $phase, core registers [pb_ns $mean], lane latency [pb_ns $latency]"
+  return [expr {$mean - $latency}]
+}
+
+# 1b. the lanes' clk pins, in the repair stage: step 1 moves the top's phases later, and the tree builder had
+# balanced the lanes' clk pins against the top's registers before it, so the lanes' registers would take clk
+# earlier than the top's. Each lane's clk pin is delayed until its registers take clk with the top's core
+# registers, from the lane's own latency.
+proc pb_lane_clk {} {
+  set sum 0.0
+  set count 0
+  dict for {name item} [pb_subtree_sums] {
+    lassign $item part number
+    set sum [expr {$sum + $part}]
+    incr count $number
+  }
+  set target [expr {$sum / $count - [pb_lane_latency clk]}]
+  set line {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "iona_lane" } {
+      continue
+    }
+    set lane [$inst getName]
+    set time [slow_arrival [get_pins $lane/clk] clk]
+    if { $time eq "" } {
+      error "Phase balance: clk does not reach $lane/clk"
+    }
+    lappend line "$lane [pb_ns $time]"
+    set gap [expr {$target - $time}]
+    if { $gap > 0.07e-9 } {
+      for { set index 0 } { $index < [pb_count $gap] } { incr index } {
+        pb_delay_pin $lane clk clk sg13g2_buf_4
+      }
+    }
+  }
+  puts "Phase balance: clk, core registers [pb_ns [expr {$sum / $count}]], lane latency\
+    [pb_ns [pb_lane_latency clk]], lane pins: [join $line {, }]"
+  pb_settle
+}
+
 # 3. the lanes' scan clock pins
 proc pb_lane_side {} {
   set tolerance 0.08e-9
@@ -253,6 +325,9 @@ proc pb_lane_side {} {
       set times [shift_arrivals $phase $pins]
       if { $round == 0 } {
         set target [tcl::mathfunc::max {*}$times]
+        if { [info exists ::clock_tune_extracted] && [info exists ::env(ECO_LANE_LATENCY)] } {
+          set target [pb_lane_target $phase]
+        }
       }
       puts "Phase balance: scan clock $phase round $round, lane pins:\
         [join [lmap lane $lanes time $times {string cat $lane " " [pb_ns $time]}] {, }]"
@@ -281,6 +356,9 @@ if { ![info exists ::clock_tune_extracted] } {
   estimate_parasitics -placement
 }
 pb_clk_side
+if { [info exists ::clock_tune_extracted] && [info exists ::env(ECO_LANE_LATENCY)] } {
+  pb_lane_clk
+}
 pb_scan_side
 pb_lane_side
 puts "Phase balance: $::phase_added cells added"
