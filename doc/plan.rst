@@ -453,11 +453,11 @@ not balanced by it at all. After the tree is built, the top's flow therefore:
 Those steps run on placement parasitics, which misjudge long wires against
 cells, so the repair stage runs the balance and the early-register delay once
 more on the routed wires, extracted as sign-off extracts them, before any
-repair (``runs/top_phase_balance.rst``). There the lanes' ``scan_clk`` pins
-are delayed until each lane's registers take a phase with the top's core
-registers of that phase, from the lane's own latency per phase, which the
-lane's views carry (``iona_lane_phases.txt``, written by
-``flow/common/phase_latency.tcl``). The housekeeping flops are stitched
+repair (``runs/top_phase_balance.rst``). There the lanes' ``clk`` and
+``scan_clk`` pins are delayed until each lane's registers take each clock with
+the top's core registers, from the lane's own mean latency per clock, which the
+lane's views carry (``iona_lane_latency_func.txt`` and
+``iona_lane_latency_shift.txt``, written by ``flow/common/clock_latency.tcl``). The housekeeping flops are stitched
 last in their phase segment, so the chains cross from the core tree into the
 housekeeping tree and never back.
 
