@@ -119,8 +119,16 @@ follows the table.
      - 723,389 um2, 34,092 cells
    * - top, phase balance and clock tune (trial)
      - routed, repaired, signoff slack, clocks, electrical
-     - -0.035
-     - -0.04
+     - +0.038
+     - 0
+     - +0.004
+     - 0
+     - not run
+     - clocks pass; flat input hold -0.194
+   * - top, lanes' clocks lined up (trial, head)
+     - routed, repaired, signoff slack, clocks, electrical
+     - -0.202
+     - -0.20
      - +0.000
      - 0
      - not run

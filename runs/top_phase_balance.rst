@@ -187,6 +187,12 @@ stage, routing and the repair stage, then ran ``signoff run --only slack,clocks,
      - 0.318, 0.431 ns
      - 6.630 ns
      - fail: input hold -0.194 ns (slow), -0.138 ns (fast)
+   * - lanes' clk pins lined up as well (the head of the repository)
+     - -0.202 (1 endpoint), +0.000 ns
+     - 0.364, 0.429 ns
+     - 6.626 ns
+     - fail: setup -0.202 ns (the same endpoint), input hold -0.036 ns
+       (fast)
 
 In the last trial ``signoff`` passed slack (57 items), clocks (24 items, clock
 slew 85.5 ps at typical) and electrical (28 items). Flat timing failed on hold
@@ -198,6 +204,19 @@ top's registers, moved later by the phase balance, took the clock at 5.1 to
 the top's registers before the balance. The repair stage now also delays each
 lane's ``clk`` pin until the lane's registers take ``clk`` with the top's core
 registers, from the lane's own latency (``iona_lane_latency_func.txt``).
+
+That trial's tune read the lanes' ``clk`` pins at 2.299, 2.702, 2.864 and
+2.557 ns against an aim of 2.935 ns (core registers 5.368 ns less the lane's
+2.433 ns), and added 70 cells in all. Flat timing's input hold at the slow
+corner then passed; at the fast corner 7 inputs missed by up to 0.036 ns,
+since the alignment is made at the slow corner. Setup missed by 0.202 ns on
+one endpoint, ``u_result_queue.ends_reserved[2]`` to
+``u_row_reduce.g_receive[0].head[24]``, a path across the strip from
+phase 4, which the balance moved 0.5 ns later, into phase 1. The same
+endpoint read -0.035 ns and +0.038 ns in the two trials before, so the last
+setup repair's margin of 0.3 ns does not cover what the final routing costs
+on it. Both misses are in ``signoff/pending``; no clean ``make signoff`` of
+these commits has run.
 
 Attempts that failed on the way
 -------------------------------

@@ -24,15 +24,18 @@ against 6 ns). These misses are listed with their figures and causes in the
 release's `signoff/pending`.
 
 **After the release:** the top's flow now balances the phase trees at the
-slow corner and tunes the clocks again on the routed wires in its repair stage
-(`runs/top_phase_balance.rst`). On the release's own placed top, carried
-through the new tree, routing and repair stages, `signoff run --only
-slack,clocks,electrical` passed clocks (both port-skew items) and electrical,
-and missed setup by 0.035 ns on one endpoint; flat phase spacing read 5.918 ns
-before the lanes' scan clocks were lined up with the top's. These are
-stage-by-stage trial runs of the commits after 39c3c73, not a release, and
-`signoff/pending` at the head of the repository carries their figures. No
-clean `make signoff` of those commits has finished.
+slow corner, tunes the clocks again on the routed wires in its repair stage
+and lines the lanes' clocks up with the top's registers there, and the repair
+stage times the repeater chains and its later sessions on extracted
+parasitics (`runs/top_phase_balance.rst`). These commits were tried stage by
+stage on the top's routed database, not by a clean `make signoff`. In the
+trial of the head of the repository, `signoff run --only
+slack,clocks,electrical` passed clocks (port skew 0.364 ns in capture and
+0.429 ns in shift, clock slew 84 ps) and electrical, and missed setup by 0.202 ns on one endpoint; flat
+phase spacing passed (6.626 ns) and flat timing missed on that endpoint and
+by 0.036 ns of input hold at the fast corner. `signoff/pending` at the head
+carries those two items; the release's pending rows are the ones listed
+below.
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
 change needs a reason from a report, a review or a failing test. Both levels
