@@ -215,8 +215,12 @@ one endpoint, ``u_result_queue.ends_reserved[2]`` to
 phase 4, which the balance moved 0.5 ns later, into phase 1. The same
 endpoint read -0.035 ns and +0.038 ns in the two trials before, so the last
 setup repair's margin of 0.3 ns does not cover what the final routing costs
-on it. Both misses are in ``signoff/pending``; no clean ``make signoff`` of
-these commits has run.
+on it: the last setup repair read +0.305 ns before the final routing, and
+sign-off read -0.202 ns after it. A likely cause, not yet confirmed: the later
+sessions take the first session's extraction for every net that it named, and
+a net whose pins the first session changed keeps parasitics extracted for its
+old pins, which can read it faster than it routes. Both misses are in
+``signoff/pending``; no clean ``make signoff`` of these commits has run.
 
 Attempts that failed on the way
 -------------------------------
