@@ -77,13 +77,20 @@ TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iona_spmv/$(TOP_ECO_VARIANT)
 TOP_ECO_HOLD_MARGIN ?= 0.05
 # Setup margins of the functional repair and of the last one before routing
-# Routing every net again after the repairs cost 0.18 ns of setup in a trial on the earlier database, and a
-# touch-up by sizing on the routed database could not be routed again (DRT-1010 on the jogs that the router
-# reads back at macro pins and ports, then 479,000 violations).
+# Routing every net again after the repairs cost 0.18 ns of setup in a trial on the earlier database.
 TOP_ECO_SETUP_MARGIN ?= 0.35
 TOP_ECO_FINAL_SETUP_MARGIN ?= 0.3
+# Setup that the touch-up on the routed database aims at (eco_touchup.tcl), in up to two rounds
+# Routing every net again moves single paths by up to 0.56 ns (a trial's last repair read +0.36 ns on a path that
+# read -0.20 ns once routed). A touch-up by sizing, routed incrementally, was tried earlier on a database written
+# after extraction and stopped in the detailed router (DRT-1010 on the jogs that it read back at macro pins and
+# ports); from the database written before extraction it routed its nets with no violation.
+TOP_ECO_TOUCHUP_MARGIN ?= 0.1
 # Enable slack that the clock gates' skew aims at. One gate's enable, +0.22 ns before routing, read -0.17 ns after.
 TOP_ECO_GATE_SLACK ?= 0.45
+# Hold margin of the inputs that count from the core side's mean clock arrival, in the functional repair
+TOP_ECO_INPUT_HOLD_MARGIN ?= 0.15
+TOP_ECO_INPUT_HOLD_PORTS = nz_tvalid nz_tdata[*] nz_tlast res_tready host_valid host_data[*]
 # Gated registers stay within 0.35 ns of the mean clock arrival, under capture's port-skew limit of 0.5 ns
 TOP_ECO_GATE_LATE_LIMIT ?= 0.35
 # Extraction as sign-off reads the top: the kit's OpenRCX rules, its via resistances in ohms ('signoff help
@@ -92,7 +99,8 @@ TOP_ECO_RC = ECO_SIGNOFF_RC=1 ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/lib
   ECO_CUT_RESISTANCE="Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2" \
   ECO_CORNER_SCALES="slow 1.12 fast 0.88" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_UNROUTE=1
 # Three sessions: the clock tune and the functional repair, hold repair under the shift constraints, then a last
-# setup repair and the routing. A fourth renames the nets that share an instance's name.
+# setup repair and the routing. Up to two touch-ups on the routed database follow, and a last session renames
+# the nets that share an instance's name.
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route_in.odb
@@ -101,12 +109,16 @@ top-eco:
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_RC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_GATE_SLACK=$(TOP_ECO_GATE_SLACK) ECO_GATE_LATE_LIMIT=$(TOP_ECO_GATE_LATE_LIMIT) \
 	  ECO_CLOCK_TCL=$(abspath flow/iona_spmv/clock_tune.tcl) ECO_LANE_LATENCY="$(TOP_WORK)/lane_views/iona_lane_latency_func.txt $(TOP_WORK)/lane_views/iona_lane_latency_shift.txt" \
-	  ECO_SAVE_ODB=eco_func.odb \
+	  ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) ECO_INPUT_HOLD_PORTS="$(TOP_ECO_INPUT_HOLD_PORTS)" ECO_SAVE_ODB=eco_func.odb \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_repair
 	$(TOP_ECO_RC) ECO_MODE_ODB_IN=eco_func.odb ECO_MODE_ODB_OUT=eco_shift.odb ECO_MODE_SDC=$(abspath flow/sdc/iona_spmv_shift.sdc) \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_mode_hold.tcl) RUN_LOG_NAME_STEM=eco_shift_hold
 	$(TOP_ECO_RC) ECO_ROUTE_ODB=eco_shift.odb ECO_FINAL_SETUP=$(TOP_ECO_FINAL_SETUP_MARGIN) \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
+	for round in 1 2; do \
+	  $(TOP_ECO_RC) ECO_TOUCHUP_MARGIN=$(TOP_ECO_TOUCHUP_MARGIN) $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	    RUN_SCRIPT=$(abspath flow/common/eco_touchup.tcl) RUN_LOG_NAME_STEM=eco_touchup_$$round || exit 1; \
+	done
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_names.tcl) RUN_LOG_NAME_STEM=eco_names
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 

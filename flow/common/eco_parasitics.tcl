@@ -55,6 +55,27 @@ proc eco_parasitics {} {
   }
 }
 
+# Each signal net's pins, with the location, orientation and master of each pin's instance, one line a net, sorted (the touch-up
+# compares two of them to find the nets whose wires must go)
+proc eco_net_snapshot {} {
+  set lines {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,],[$inst getOrient],[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    lappend lines "[$net getName] [join [lsort $pins] { }]"
+  }
+  return [lsort $lines]
+}
+
 # Read the parasitics that an earlier session of the stage extracted, once the wires are gone
 # Nets that the repairs added have none, and are timed without wire until the block is routed again.
 proc eco_saved_parasitics {} {

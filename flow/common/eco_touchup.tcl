@@ -1,0 +1,104 @@
+# Setup touch-up on the routed database, routing only the nets that it changes
+# The repair stage routes every net again after its repairs, and a net's routed capacitance then moves from its
+# first routing by up to half either way (p90 +22%, 554 of 9,422 nets over 20 fF up by a third or more in a
+# trial), so a path that the last repair left with +0.36 ns read -0.20 ns once routed again. This session reads the
+# parasitics that the routing session extracted from the same wires, so it times the block as sign-off does.
+# If setup is under ECO_TOUCHUP_MARGIN, it resizes and swaps pins on the failing paths (no new cells), legalizes
+# with every other cell locked, takes off the wires of the nets whose pins changed or moved, and routes those
+# again with the global router's incremental mode and the detailed router. Otherwise it leaves the database as
+# it is. It ends with the same extraction and report as the routing session.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+source $::env(COMMON_DIR)/eco_parasitics.tcl
+eco_saved_parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+set margin $::env(ECO_TOUCHUP_MARGIN)
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if { $setup_before >= $margin } {
+  puts "Touch-up: setup [format %.3f $setup_before] ns is at or over the margin of $margin ns; the database stays as routed"
+} else {
+
+set block [ord::get_db_block]
+set nets_before [dict create]
+foreach line [eco_net_snapshot] {
+  dict set nets_before [lindex [split $line " "] 0] $line
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Resize and swap on the routed wires' parasitics; the resizer estimates the nets that it changes from placement
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -placement
+eco_saved_parasitics
+report_worst_slack -max
+repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.0 -setup_margin 0.0 -repair_tns 100 -verbose
+
+# Legalize the resized and new cells alone
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set changed 0
+foreach line [eco_net_snapshot] {
+  set name [lindex [split $line " "] 0]
+  if { [dict exists $nets_before $name] && [dict get $nets_before $name] eq $line } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "Touch-up: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_touchup_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_touchup_drc.rpt -verbose 1
+
+# Repair antennas until none is left, three rounds at most
+set rounds 0
+while { [check_antennas] > 0 && $rounds < 3 } {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_touchup_drc.rpt -verbose 1
+  incr rounds
+}
+if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_touchup_antennas.log] > 0 } {
+  utl::error FLW 951 "Antenna violations remain after the touch-up"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Save the database before extraction, which drops the router's patches from the wires
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Slack after the touch-up
+eco_parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+}
