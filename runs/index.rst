@@ -133,6 +133,15 @@ follows the table.
      - 0
      - not run
      - 1 endpoint over; clocks pass
+   * - top, inputs' hold margin and touch-up (trial)
+     - routed, repaired, touched up, signoff slack, clocks, electrical,
+       power, size; flat checks
+     - +0.150
+     - 0
+     - +0.015
+     - 0
+     - not run
+     - clocks, electrical, flat timing and phase spacing pass; 105.28 mW
 
 Records
 -------
@@ -156,3 +165,4 @@ Records
    handoff_excerpts
    release_1_0
    top_phase_balance
+   top_touchup

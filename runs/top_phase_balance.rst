@@ -187,12 +187,18 @@ stage, routing and the repair stage, then ran ``signoff run --only slack,clocks,
      - 0.318, 0.431 ns
      - 6.630 ns
      - fail: input hold -0.194 ns (slow), -0.138 ns (fast)
-   * - lanes' clk pins lined up as well (the head of the repository)
+   * - lanes' clk pins lined up as well
      - -0.202 (1 endpoint), +0.000 ns
      - 0.364, 0.429 ns
      - 6.626 ns
      - fail: setup -0.202 ns (the same endpoint), input hold -0.036 ns
        (fast)
+   * - inputs' hold margin and the touch-up on the routed database
+       (``top_touchup.rst``)
+     - +0.150, +0.015 ns
+     - 0.315, 0.421 ns
+     - 6.655 ns
+     - pass
 
 In the last trial ``signoff`` passed slack (57 items), clocks (24 items, clock
 slew 85.5 ps at typical) and electrical (28 items). Flat timing failed on hold
@@ -216,11 +222,10 @@ phase 4, which the balance moved 0.5 ns later, into phase 1. The same
 endpoint read -0.035 ns and +0.038 ns in the two trials before, so the last
 setup repair's margin of 0.3 ns does not cover what the final routing costs
 on it: the last setup repair read +0.305 ns before the final routing, and
-sign-off read -0.202 ns after it. A likely cause, not yet confirmed: the later
-sessions take the first session's extraction for every net that it named, and
-a net whose pins the first session changed keeps parasitics extracted for its
-old pins, which can read it faster than it routes. Both misses are in
-``signoff/pending``; no clean ``make signoff`` of these commits has run.
+sign-off read -0.202 ns after it. The cause, found afterwards, is the
+routing of every net again, which moves single nets' capacitance by up to half
+either way; the repair stage now ends with a touch-up on the routed database,
+which closed the path in the next trial (``top_touchup.rst``).
 
 Attempts that failed on the way
 -------------------------------

@@ -25,17 +25,17 @@ release's `signoff/pending`.
 
 **After the release:** the top's flow now balances the phase trees at the
 slow corner, tunes the clocks again on the routed wires in its repair stage
-and lines the lanes' clocks up with the top's registers there, and the repair
-stage times the repeater chains and its later sessions on extracted
-parasitics (`runs/top_phase_balance.rst`). These commits were tried stage by
-stage on the top's routed database, not by a clean `make signoff`. In the
-trial of the head of the repository, `signoff run --only
-slack,clocks,electrical` passed clocks (port skew 0.364 ns in capture and
-0.429 ns in shift, clock slew 84 ps) and electrical, and missed setup by 0.202 ns on one endpoint; flat
-phase spacing passed (6.626 ns) and flat timing missed on that endpoint and
-by 0.036 ns of input hold at the fast corner. `signoff/pending` at the head
-carries those two items; the release's pending rows are the ones listed
-below.
+and lines the lanes' clocks up with the top's registers there
+(`runs/top_phase_balance.rst`). The repair stage gives the top's core-side
+inputs 0.15 ns of hold margin and ends with a touch-up on the routed
+database, which resizes cells on any path under 0.1 ns of setup and routes
+only the nets that it changes (`runs/top_touchup.rst`). In a trial of the
+whole repair stage on the top's routed database, `signoff run --only
+slack,clocks,electrical,power,size` passed every item (setup +0.150 ns, hold
++0.015 ns, port skew 0.315 ns in capture and 0.421 ns in shift), and flat
+timing and flat phase spacing (6.655 ns) passed. `signoff/pending` at the
+head is empty. A clean `make signoff` of this flow is the step that decides
+the top's sign-off.
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
 change needs a reason from a report, a review or a failing test. Both levels
