@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all check test cases cases-check model xprop xprop-bad bench early lane-build top-build handoff signoff clean
+.PHONY: all check test cases cases-check model xprop xprop-bad bench early lane-build top-build handoff signoff signoff-checks clean
 
 all: check
 
@@ -83,18 +83,25 @@ OWN_CHECKS = lane-check lane-check-bad top-floorplan-check top-floorplan-check-b
   hold-buffer-area hold-buffer-area-bad flat-timing flat-timing-bad phase-spacing phase-spacing-bad
 
 # Every level from its sources to GDS, then the sign-off command at both levels and the project's own checks.
-# Each step runs even when an earlier check fails, so that one run lists every miss. The two sign-off runs go
-# beside the own checks; each writes its output to its log, printed once all have ended.
 signoff: handoff
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off step alone, on the databases that handoff built. Each step runs even when an earlier check fails,
+# so that one run lists every miss. The lane's sign-off run goes beside the own checks; the top's run starts once
+# both have ended, since it reads the lane's run (levels, lvs, and the lanes' power), and its DRC decks alone take
+# up to 40 GB at -j 8. In a run that started the two sign-off runs together, the top's run found no run of the
+# lane's (levels and lvs failed, and its power left the lanes out). Each run writes its output to its log, printed
+# at the end.
+signoff-checks:
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/iona_lane.toml -j 4 --out build/signoff/iona_lane > build/signoff/iona_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/iona_spmv.toml -j $(JOBS) --out build/signoff/iona_spmv > build/signoff/iona_spmv.log 2>&1 & top=$$!; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	wait $$lane || { echo "signoff: the lane's sign-off run failed"; status=1; }; \
-	wait $$top || { echo "signoff: the top's sign-off run failed"; status=1; }; \
+	signoff run signoff/iona_spmv.toml -j $(JOBS) --out build/signoff/iona_spmv > build/signoff/iona_spmv.log 2>&1 || \
+	  { echo "signoff: the top's sign-off run failed"; status=1; }; \
 	cat build/signoff/iona_lane.log build/signoff/iona_spmv.log; \
 	exit $$status
 
