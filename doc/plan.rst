@@ -461,12 +461,12 @@ lane's views carry (``iona_lane_latency_func.txt`` and
 last in their phase segment, so the chains cross from the core tree into the
 housekeeping tree and never back.
 
-The table below gives the trees as built in release 1.0, from the release
-run's sign-off reports (``runs/release_1_0.rst``), before the phase balance
-above was added to the flow. Each figure is the mean arrival at the level's
-own registers after the level's clock pin, with the spread from the earliest
-to the latest register in brackets. For a lane the arrival counts from the
-lane's pins.
+The table below gives the trees as built by the clean ``make signoff`` of
+commit 8726527, from that run's sign-off reports
+(``runs/signoff_run_8726527.rst``). Each figure is the mean
+arrival at the level's own registers after the level's clock pin, with the
+spread from the earliest to the latest register in brackets. For a lane the
+arrival counts from the lane's pins. The lane is unchanged since release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +478,7 @@ lane's pins.
      - Fast corner
    * - lane
      - ``clk``
-     - 2.310 ns (0.533)
+     - 2.310 ns (0.532)
      - 0.942 ns (0.226)
    * - lane
      - ``scan_clk[0]`` to ``[4]``
@@ -486,27 +486,33 @@ lane's pins.
      - 0.629 to 0.894 ns (at most 0.175)
    * - top
      - ``clk``
-     - 4.774 ns (1.077)
-     - 2.061 ns (0.438)
+     - 5.114 ns (0.604)
+     - 2.210 ns (0.308)
    * - top
      - ``hk_clk``
-     - 3.795 ns (0.121)
-     - 1.675 ns (0.052)
+     - 3.995 ns (0.103)
+     - 1.766 ns (0.047)
    * - top
      - ``scan_clk[0]`` to ``[4]``
-     - 3.637 to 3.868 ns (at most 1.899)
-     - 1.522 to 1.680 ns (at most 0.874)
+     - 3.664 to 4.055 ns (at most 0.720)
+     - 1.535 to 1.776 ns (at most 0.324)
+
+In release 1.0, before the phase balance, the top's ``clk`` tree read
+4.774 ns (1.077) and its scan clocks 3.637 to 3.868 ns (at most 1.899) at the
+slow corner.
 
 The phases rise 8 ns apart at the pins, and the spacing at the flops is 8 ns
 less the difference between the latest clock arrival of one phase and the
-earliest of the next. ``make phase-spacing`` measured it in the release run,
+earliest of the next. ``make phase-spacing`` measured it in that run,
 with both levels in one timer session and the derates applied. The least
-spacing is 6.107 ns within the top, 6.999 ns within a lane and 5.879 ns
-across the whole block at the slow corner (7.165, 7.592 and 7.018 ns at the
-fast corner), against the specification's 6 ns: phase 0's housekeeping
-registers take their clock up to 4.513 ns after the edge, and phase 1 reaches
-lane 2's registers from 2.392 ns. The repair stage's tune now lines the
-lanes' registers up with the top's in each phase for this reason.
+spacing is 6.655 ns within the top, 7.151 ns within a lane and 6.655 ns
+across the whole block at the slow corner (7.344, 7.636 and 7.327 ns at the
+fast corner), against the specification's 6 ns; the least is from phase 0,
+whose housekeeping registers take their clock up to 4.712 ns after the edge,
+to phase 1, which reaches the top's registers from 3.367 ns. Release 1.0 read
+5.879 ns across the block, with lanes 1 and 2 taking their scan clocks early;
+the repair stage's tune now lines the lanes' registers up with the top's in
+each phase.
 
 The functional constraints hold the scan clocks and ``scan_mode`` at 0, so no
 repair buffers their nets. After placement the top's flow builds a chain of

@@ -250,8 +250,8 @@ Implementation checks
 does not measure. Each runs on the final (repaired) databases from
 ``make signoff`` or on its own, and each has a ``-bad`` target that spoils its
 input and passes only when the check fails on that spoil. The figures are
-from the runs on the databases recorded in ``runs/lane_frozen_rtl.rst`` and
-``runs/top_closure.rst``.
+from the clean ``make signoff`` of commit 8726527
+(``runs/signoff_run_8726527.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -266,16 +266,16 @@ from the runs on the databases recorded in ``runs/lane_frozen_rtl.rst`` and
    * - ``shift-ir-lane``, ``shift-ir-top``
      - static drop in shift at most 0.625% (lane) and 1.375% (top), with the
        random-fill activity at the typical corner
-     - lane 0.025% (VSS, 0.30 mV) at 14.2 mW, top 0.438% (VSS, 5.26 mV) at
-       90.7 mW
+     - lane 0.025% (VSS, 0.30 mV) at 14.2 mW, top 0.442% (VSS, 5.30 mV) at
+       90.9 mW
    * - ``phase-spacing``
      - from the latest flop of a phase to the earliest of the next, at least
        6 ns, with derates
-     - fails: least 6.107 ns in the top, 7.009 ns in a lane, 5.879 ns flat
-       (slow corner, phase 0 to phase 1)
+     - pass: least 6.655 ns in the top, 7.151 ns in a lane, 6.655 ns flat
+       (slow corner, phase 0 to phase 1); release 1.0 failed at 5.879 ns
    * - ``hold-buffer-area``
      - hold buffers under 10% of the standard-cell area
-     - lane 691 buffers, 2.59%; top 2,048 buffers, 4.62%
+     - lane 691 buffers, 2.59%; top 2,377 buffers, 5.31%
    * - ``top-floorplan-check``
      - lanes in a row along the south edge, R0, MY, R0, MY, channels of at
        most 30 um, pins on their edges, lane utilization 56%
@@ -287,7 +287,7 @@ from the runs on the databases recorded in ``runs/lane_frozen_rtl.rst`` and
    * - ``flat-timing``
      - no negative slack with both levels' netlists and parasitics in one
        session, every mode, slow and fast
-     - pass: setup +0.211 ns (func and capture, slow), hold +0.011 ns
+     - pass: setup +0.150 ns (func and capture, slow), hold +0.015 ns
        (fast), capture setup into the lanes +0.580 ns
 
 In the shift IR check at the top, each lane copy draws the power of the

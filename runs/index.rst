@@ -142,6 +142,15 @@ follows the table.
      - 0
      - not run
      - clocks, electrical, flat timing and phase spacing pass; 105.28 mW
+   * - ``make signoff`` from a clean checkout of 8726527
+     - both levels, GDS, signoff (lane PASS; top 26 checks pass, levels, lvs
+       and record fail on the run's order and the diodes, DRC open)
+     - +0.150
+     - 0
+     - +0.015
+     - 0
+     - open
+     - 730,461 um2, 34,511 cells
 
 Records
 -------
@@ -166,3 +175,4 @@ Records
    release_1_0
    top_phase_balance
    top_touchup
+   signoff_run_8726527

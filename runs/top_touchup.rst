@@ -142,8 +142,11 @@ head's flow on the same routed database as the earlier trials (``phc``), then
    * - Step
      - Figure
    * - functional hold repair, with the inputs' margin of 0.15 ns
-     - 275 endpoints under the margin at first, 208 hold buffers (58 in the
-       trial before)
+     - 275 endpoints under their margins at first; with the shift hold
+       repair, the final netlist holds 215 more delay cells than the routed
+       database before the stage (2,379 against 2,164), against 66 more in
+       the trial before (the resizer's summary line reads 8: its table's
+       count fell from 196 to 4 between two rows, and was not read further)
    * - routing every net again, extracted
      - setup +0.01 ns, hold +0.02 ns
    * - touch-up, round 1
@@ -160,3 +163,7 @@ head's flow on the same routed database as the earlier trials (``phc``), then
    * - flat timing, every mode at both corners
      - PASS; worst setup +0.150 ns (func and capture, slow), worst hold
        +0.015 ns (func and capture, fast)
+
+The clean ``make signoff`` of commit 8726527 rebuilt the same database and
+read the same figures in its repair stage and at sign-off
+(``signoff_run_8726527.rst``).

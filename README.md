@@ -11,31 +11,26 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 
 ![Top level routed, with the four lane partitions as abstracts](runs/iona_spmv_routed.png)
 
-**Status: release 1.0 (commit 39c3c73); the lane is signed off, the top is
-not.** One `make signoff` from a clean checkout of 39c3c73, with `build/`
-empty, rebuilt both levels and the hand-off and ran `signoff` and every own
-check (`runs/release_1_0.rst`). The lane partition passes its whole run
-(SIGNOFF PASS). The top level passes setup and hold in every mode at every
-corner, slew, capacitance and fanout, DRC, LVS and the rest, and its verdict
-is SIGNOFF OPEN on one item, clocks: port skew in capture (0.611 ns against
-0.5 ns on 176 registers) and in shift (1.459 ns against 1.2 ns on one
-register). The project's own checks pass except flat phase spacing (5.879 ns
-against 6 ns). These misses are listed with their figures and causes in the
-release's `signoff/pending`.
-
-**After the release:** the top's flow now balances the phase trees at the
-slow corner, tunes the clocks again on the routed wires in its repair stage
-and lines the lanes' clocks up with the top's registers there
-(`runs/top_phase_balance.rst`). The repair stage gives the top's core-side
-inputs 0.15 ns of hold margin and ends with a touch-up on the routed
-database, which resizes cells on any path under 0.1 ns of setup and routes
-only the nets that it changes (`runs/top_touchup.rst`). In a trial of the
-whole repair stage on the top's routed database, `signoff run --only
-slack,clocks,electrical,power,size` passed every item (setup +0.150 ns, hold
-+0.015 ns, port skew 0.315 ns in capture and 0.421 ns in shift), and flat
-timing and flat phase spacing (6.655 ns) passed. `signoff/pending` at the
-head is empty. A clean `make signoff` of this flow is the step that decides
-the top's sign-off.
+**Status: the lane is signed off; the top passes every timing and clock
+check, and is not signed off: no whole run of it has passed, and its DRC is
+open.** Release 1.0 (commit
+39c3c73, `runs/release_1_0.rst`) left the top's clocks item and flat phase
+spacing open. The flow after it balances the phase trees, tunes the clocks
+again on the routed wires, gives the top's core-side inputs a hold margin and
+ends the repair stage with a touch-up on the routed database
+(`runs/top_phase_balance.rst`, `runs/top_touchup.rst`). One `make signoff`
+from a clean checkout of commit 8726527 (`runs/signoff_run_8726527.rst`)
+rebuilt both levels: the lane passes its whole run (SIGNOFF PASS); the top
+passed 26 checks, slack (setup +0.150 ns, hold +0.015 ns), clocks (port skew
+0.315 ns in capture, 0.421 ns in shift), electrical, routing, antenna, IR
+and the rest, and every own check passed, flat timing and flat phase spacing
+(6.655 ns) included. The top's run failed levels, lvs and record, because
+`make signoff` started it before the lane's run had ended, and because the
+antenna diodes moved the count of endpoints under exceptions; its DRC was not judged when this was written, and one
+deck listed 2,048 `metal1_pin_Offgrid` items that were not yet read.
+`make signoff` now starts the top's run after the lane's, and the figures
+are recorded anew. No single whole run of the top has passed yet.
+`signoff/pending` is empty.
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
 change needs a reason from a report, a review or a failing test. Both levels
@@ -43,32 +38,34 @@ are now built from the frozen RTL.
 
 ## Targets and results
 
-The figures come from release 1.0: one `make signoff` from a clean checkout
-of commit 39c3c73 (`runs/release_1_0.rst`), the whole `signoff` run at each
-level and the project's own checks. They equal those of the stage-by-stage
-runs that preceded it (`runs/lane_frozen_rtl.rst`, `runs/top_closure.rst`).
+The figures come from the clean `make signoff` of commit 8726527
+(`runs/signoff_run_8726527.rst`): the lane's whole `signoff` run, the top's
+run (whose levels, lvs and record checks failed for the reasons above), and
+the project's own checks. The top's functional IR drop is the hand-off's
+analysis in that run (`runs/handoff_excerpts.rst`), since the run's power
+check left the lanes out.
 
 | Target | Specification | Lane partition | Top level |
 |---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.258 ns | +0.208 ns |
-| Hold, every mode and corner | 0 ns | +0.028 ns (fast) | +0.011 ns (fast) |
+| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.258 ns | +0.150 ns |
+| Hold, every mode and corner | 0 ns | +0.028 ns (fast) | +0.015 ns (fast) |
 | Modes closed for setup and hold | func, shift, capture | all three, slow, typical and fast | all three, slow, typical and fast |
-| Port skew, capture, slow | 0.5 ns | met | 0.611 ns on 176 registers (open) |
-| Port skew, shift, slow | 1.2 ns | met | 1.459 ns on 1 register (open) |
-| Clock-pin slew, typical | at most 150 ps | met | 141.3 ps |
+| Port skew, capture, slow | 0.5 ns | met | 0.315 ns |
+| Port skew, shift, slow | 1.2 ns | met | 0.421 ns |
+| Clock-pin slew, typical | at most 150 ps | met | 89.0 ps |
 | Slew, capacitance, fanout | the kit's and the SDC's | met | met |
 | Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | |
-| Instances (estimate) | 15,000 lane, 12,000 top | 22,713 placed cells | 34,092 placed cells |
+| Instances (estimate) | 15,000 lane, 12,000 top | 22,713 placed cells | 34,511 placed cells |
 | Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 685 or 686 |
-| Phase spacing at the flops, slow | at least 6 ns | at least 7.0 ns | 6.107 ns, 5.879 ns flat (open) |
+| Phase spacing at the flops, slow | at least 6 ns | at least 7.151 ns | 6.655 ns, 6.655 ns flat |
 | Partition utilization | 56% | 55.9% | |
 | Partition outline (goal) | at most 1,234,518 um2 | 1,209.60 x 1,016.82 um, 1,229,945 um2 | 4,979.52 x 1,576.26 um |
 | Channels between partitions | at most 30 um | | 20.16 um |
-| Static IR drop, functional | 0.5% lane, 1.1% top | 0.036% (0.43 mV) | 0.508% (6.10 mV) at 104.5 mW |
-| Static IR drop, shift | 0.625% lane, 1.375% top | 0.025% (0.30 mV) | 0.438% (5.26 mV) |
-| Hold buffers | under 10% of cell area | 2.59% | 4.62% |
-| Flat timing across both levels | no negative slack | | met: setup +0.211 ns, hold +0.011 ns |
-| DRC and LVS | clean | clean | clean |
+| Static IR drop, functional | 0.5% lane, 1.1% top | 0.036% (0.43 mV) | 0.524% (6.29 mV) at 105.1 mW (hand-off analysis) |
+| Static IR drop, shift | 0.625% lane, 1.375% top | 0.025% (0.30 mV) | 0.442% (5.30 mV) |
+| Hold buffers | under 10% of cell area | 2.59% | 5.31% |
+| Flat timing across both levels | no negative slack | | met: setup +0.150 ns, hold +0.015 ns |
+| DRC and LVS | clean | clean | LVS clean; DRC open (see above) |
 
 The lane's utilization is one row under the 56% target, since synthesis of the
 frozen RTL gave 18,115 cells against the 18,237 from which the outline had been
@@ -129,12 +126,16 @@ spoiled copy), and runs `signoff run --early` at both levels.
 
 `make signoff` rebuilds both levels from the sources to GDS, with the
 routed-database repair stage, writes the hand-off views, and runs `signoff` on
-both levels beside the project's own checks. The release run took 3 h 58 min,
-with the checks one after another.
+the lane beside the project's own checks, then on the top, which reads the
+lane's run (`make signoff-checks` runs that step alone on the built
+databases). Release 1.0 took 3 h 58 min, with the checks one after another;
+the clean run of 8726527, which started both sign-off runs together and
+shared the machine with a second run, took about 4 h 40 min.
 
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels to GDS, `signoff` at both levels, and every own check |
+| `make signoff-checks` | `signoff` at both levels and every own check, on the databases already built |
 | `make handoff` | per level: the final database, GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, timing reports of every mode at the slow and fast corners, IR drop of the functional and shift cases, and a manifest, in `build/handoff/` |
 | `make top-picture-units`, `top-picture-congestion`, `path-excerpts` | the top's strip by unit and its congestion map, and the worst paths of a sign-off run |
 | `make lane-build`, `top-build` | one level from its sources to its repaired database and views |
