@@ -88,9 +88,10 @@ signoff: handoff
 
 # The sign-off step alone, on the databases that handoff built. Each step runs even when an earlier check fails,
 # so that one run lists every miss. The lane's sign-off run goes beside the own checks; the top's run starts once
-# both have ended, since it reads the lane's run (levels, lvs, and the lanes' power), and its DRC decks alone take
+# both have ended, since it reads the lane's run (levels, lvs, drc and the lanes' power), and its DRC decks alone take
 # up to 40 GB at -j 8. In a run that started the two sign-off runs together, the top's run found no run of the
-# lane's (levels and lvs failed, and its power left the lanes out). Each run writes its output to its log, printed
+# lane's (levels and lvs failed, its power left the lanes out, and its DRC checked the lanes whole, down to the
+# off-grid pin shapes inside the kit's SRAMs). Each run writes its output to its log, printed
 # at the end.
 signoff-checks:
 	mkdir -p build/signoff

@@ -46,13 +46,25 @@ Causes:
   the block again. The figure was recorded anew (below).
 * ``drc``: in the earlier run, one of the kit's extra decks was killed
   (exit -9) while both runs' DRC decks ran at once; the decks take 5 to 8 GB
-  each. In this run, when this record was written
-  (08:22), one deck (``extra3``) was still running and the top's run had not
-  given its verdict. Of the decks that had ended, ``front``, ``wells`` and
-  extras 1, 2, 4 and 5 reported no item; ``back`` reported 2,048 items, all
-  ``metal1_pin_Offgrid`` (release 1.0's layout: none). Whether ``signoff``
-  counts them, and their cause, were not read yet: DRC of this layout is
-  open.
+  each. In this run the session ended while one deck (``extra3``) still ran,
+  so the top's run gave no verdict. Of the decks that had ended, ``front``,
+  ``wells`` and extras 1, 2, 4 and 5 reported no item; ``back`` reported
+  2,048 items, all ``metal1_pin_Offgrid``. Read afterwards, from the run's
+  ``drc/back.lyrdb`` and ``drc/checked.gds``: every item is a corner of a
+  Metal1 pin shape (``VDD!``, 0.6 um wide) in the cell
+  ``RM_IHPSG13_1P_BLDRV`` of the kit's ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+  SRAM, two of which sit in each lane. In the SRAM's own frame 64 of its
+  16,369 Metal1 pin shapes lie 1 or 4 nm off the 5 nm grid; 8 SRAMs x 64
+  shapes x 4 corners = 2,048. They are the kit's drawing, not the flow's.
+  They showed up because the lane's run had not ended: with no run of the
+  lane to find, ``signoff`` checked the lane's GDS whole at the top, the
+  SRAMs inside it included (its ``checked.gds`` holds the cell ``iona_lane``
+  with 279,884 instances), whereas in release 1.0, whose lane run had ended,
+  the lane was a checked black box and ``checked.gds`` holds no cell
+  ``iona_lane`` at all. At the lane level the kit's SRAMs are black boxes
+  too (no SRAM cell in the lane's ``checked.gds``). With the top's run after
+  the lane's (commit 440a09e), the markers are not expected, and the next
+  whole run shows whether that holds.
 
 Figures of the top's run (``report.json``):
 

@@ -26,8 +26,11 @@ passed 26 checks, slack (setup +0.150 ns, hold +0.015 ns), clocks (port skew
 and the rest, and every own check passed, flat timing and flat phase spacing
 (6.655 ns) included. The top's run failed levels, lvs and record, because
 `make signoff` started it before the lane's run had ended, and because the
-antenna diodes moved the count of endpoints under exceptions; its DRC was not judged when this was written, and one
-deck listed 2,048 `metal1_pin_Offgrid` items that were not yet read.
+antenna diodes moved the count of endpoints under exceptions. Its DRC gave
+no verdict before the run was stopped; one deck listed 2,048
+`metal1_pin_Offgrid` items, which are corners of off-grid pin shapes inside
+the kit's own SRAMs, checked only because the lane's run had not ended (in
+a run that finds the lane's, the lane is a checked black box).
 `make signoff` now starts the top's run after the lane's, and the figures
 are recorded anew. No single whole run of the top has passed yet.
 `signoff/pending` is empty.
