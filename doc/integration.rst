@@ -7,16 +7,15 @@ Iona-SPMV is delivered as one hard block, ``iona_spmv``, 4,979.52 by
 gives what your chip must provide around it. The behaviour at the ports is
 specified in the interface document.
 
-This note describes release 1.0 (commit 39c3c73). The block is not signed
-off: the clocks item (port skew in capture and in shift) and the flat phase
-spacing are open (see the README and the end of this note). The outline, the
-rails and taps, the IR drop, the scan protocol's budgets, the clock latency
-and skew and the closing figures come from the release run, one
-``make signoff`` from a clean checkout (``runs/release_1_0.rst``), whose
-databases equal those of ``runs/lane_frozen_rtl.rst`` and
-``runs/top_closure.rst``. The port slack figures further down were measured on
-an earlier database (``runs/top_signoff.rst``) and were not measured again, so
-treat them as approximate. What fails or was not checked is listed at the end.
+This note describes release 1.1 (commit 071d956). Both levels are signed
+off: the lane partition and the top pass their whole ``signoff`` runs (SIGNOFF
+PASS), and every check of the project's own passes. The outline, the rails and
+taps, the IR drop, the scan protocol's budgets, the clock latency and skew and
+the closing figures come from the release run, one ``make signoff`` from a
+clean checkout (``runs/release_1_1.rst``). The port slack figures further
+down were measured on an earlier database (``runs/top_signoff.rst``) and were
+not measured again, so treat them as approximate. What was not checked is
+listed at the end.
 
 Outline and pins
 ----------------
@@ -135,14 +134,14 @@ run (``test=workload``), and sign-off checks it at the run's own power against
      - 0.30 mV (``VSS``) at 14.18 mW
    * - top
      - 16.5 mV
-     - 6.10 mV at 104.5 mW
-     - 5.26 mV (``VSS``) at 90.75 mW
+     - 6.22 mV (``VSS``) at 105.3 mW
+     - 5.30 mV (``VSS``) at 90.94 mW
 
 The functional figures are from the sign-off runs of both levels, and the
 shift figures from ``make shift-ir-lane`` and ``shift-ir-top``. Scaled to 1.25
-times the power, the functional drops are 0.54 mV and 7.62 mV, so the block
-uses 8.16 mV of the 24 mV in the functional case and 5.56 mV in shift. The
-104.5 mW of the top includes its four lanes, about 87 mA from each rail. These
+times the power, the functional drops are 0.54 mV and 7.78 mV, so the block
+uses 8.32 mV of the 24 mV in the functional case and 5.60 mV in shift. The
+105.3 mW of the top includes its four lanes, about 88 mA from each rail. These
 power and drop figures are estimates. They come from a simulation without
 cell delays at the typical corner, so glitch power is left out, the SRAMs'
 power comes from their typical Liberty tables, and the SRAMs' current is
@@ -190,21 +189,21 @@ the release's sign-off run, which include every register behind a port.
      - Mean arrival (earliest, latest), fast
    * - ``clk``
      - 5,387
-     - 4.774 ns (4.163, 5.240)
-     - 2.061 ns (1.803, 2.241)
+     - 5.114 ns (4.798, 5.402)
+     - 2.210 ns (2.047, 2.355)
    * - ``hk_clk``
      - 96
-     - 3.795 ns (3.733, 3.854)
-     - 1.675 ns (1.645, 1.697)
+     - 3.995 ns (3.942, 4.045)
+     - 1.766 ns (1.740, 1.786)
 
 The lanes' registers are balanced against the top's through the lanes'
 timing views. In functional mode every register on a ``clk`` port path lies
-within 0.348 ns of the mean at the slow corner (the specification's limit is
+within 0.299 ns of the mean at the slow corner (the specification's limit is
 0.5 ns). In capture every scan flop takes ``scan_en``, so every register is a
-port register, and 176 of 5,387 lie up to 0.611 ns from the mean, which is
-open. The ``hk_clk`` port registers lie within 0.062 ns. In shift the port
-registers of ``scan_clk[0]`` lie up to 1.459 ns from their mean (limit
-1.2 ns, open), those of the other phases within 0.09 ns.
+port register, and all 5,387 lie within 0.315 ns of the mean. The ``hk_clk``
+port registers lie within 0.053 ns. In shift the port registers of
+``scan_clk[0]`` lie within 0.421 ns of their mean (limit 1.2 ns), those of the
+phase ``scan_clk[4]`` within 0.078 ns; the other phases have no port registers in shift.
 
 In shift each phase reaches every register of the block (top and lanes)
 within the window below after its own edge at the pin. These figures are from
@@ -219,20 +218,20 @@ levels' netlists and parasitics and with the derates applied.
      - Window at the registers, slow
      - Window at the registers, fast
    * - ``scan_clk[0]``
-     - 2.272 to 4.513 ns
-     - 0.939 to 1.959 ns
+     - 3.474 to 4.712 ns
+     - 1.399 to 2.051 ns
    * - ``scan_clk[1]``
-     - 2.392 to 4.095 ns
-     - 0.977 to 1.728 ns
+     - 3.367 to 4.343 ns
+     - 1.378 to 1.804 ns
    * - ``scan_clk[2]``
-     - 2.507 to 4.084 ns
-     - 1.010 to 1.712 ns
+     - 3.333 to 4.191 ns
+     - 1.396 to 1.732 ns
    * - ``scan_clk[3]``
-     - 2.928 to 4.382 ns
-     - 1.186 to 1.876 ns
+     - 3.259 to 4.199 ns
+     - 1.360 to 1.778 ns
    * - ``scan_clk[4]``
-     - 2.960 to 4.165 ns
-     - 1.189 to 1.775 ns
+     - 3.262 to 4.166 ns
+     - 1.333 to 1.703 ns
 
 The timing views of the block (Liberty) carry the arcs of every mode with the
 test controls left free. Set ``scan_mode``, ``scan_en`` and the clocks by case
@@ -341,14 +340,17 @@ with the rest of the cycle.
      - 16.0 ns, with three cycles for setup
      - capture
 
-In the top's sign-off run the port paths meet these budgets in functional and
-capture mode. The least setup slack is +0.485 ns from an input
-(``nz_tvalid`` into a clock gate) and +2.695 ns to an output (``nz_tready``),
-both at the slow corner. The least hold slack is +0.071 ns from an input
-(``nz_tdata[83]``) and +0.054 ns to an output (``res_tdata[27]``), both at
-the fast corner. In shift, hold from ``scan_in[0]`` to ``scan_in[2]`` into
-the first flops of chains 0 to 2 misses by up to 0.040 ns at the fast corner,
-which is open.
+In the top's sign-off run of an earlier database (``runs/top_signoff.rst``)
+the port paths met these budgets in functional and capture mode. The least
+setup slack was +0.485 ns from an input (``nz_tvalid`` into a clock gate)
+and +2.695 ns to an output (``nz_tready``), both at the slow corner. The
+least hold slack was +0.071 ns from an input (``nz_tdata[83]``) and
++0.054 ns to an output (``res_tdata[27]``), both at the fast corner. Those
+port figures were not read again. In the release's sign-off run every path
+of the top, port paths included, meets setup and hold in every mode and
+corner: the least hold slack in shift is +0.038 ns at the fast corner, so the
+shift hold miss of that earlier database from ``scan_in[0]`` to
+``scan_in[2]`` (up to 0.040 ns) is gone.
 
 Test
 ----
@@ -397,10 +399,9 @@ Hold ``scan_mode`` and ``scan_en`` high and ``clk`` and ``hk_clk`` low.
 Drive the five ``scan_clk`` phases in a 40 ns period, phase 0 first, each
 rising 8 ns after the one before it. The specification asks for at least 6 ns
 between phases at the flops. With edges exactly 8 ns apart at the pins, the
-least spacing inside the block is 5.879 ns (phase 0 to phase 1, slow corner,
-``make phase-spacing``), under that 6 ns, an open item. The other phase
-pairs leave at least 0.107 ns (phase 4 to phase 0 of the next period,
-6.107 ns), which your own skew between those phases at the pins may take.
+least spacing inside the block is 6.655 ns (phase 0 to phase 1, slow corner,
+``make phase-spacing``); the other pairs leave 6.990 ns or more. Your own
+skew between consecutive phases at the pins may take up to 0.655 ns.
 While shifting, the memories are disabled and the functional outputs follow
 the chain contents.
 
@@ -433,7 +434,7 @@ and each lane keeps 6.91 ns for its own distribution. The split was made
 because flat timing across both levels, with each level given the whole
 window, missed capture setup by 0.467 ns at the slow corner from ``scan_en``
 into the lanes' clock gates. The release was built with the split, and its
-flat timing reads +0.580 ns of capture setup into the lanes at the slow
+flat timing reads +0.909 ns of capture setup into the lanes at the slow
 corner.
 
 Views
@@ -502,26 +503,15 @@ the fast corner uses them.
    * - ``make signoff``
      - ``handoff``, then ``signoff`` at both levels and every own check
 
-A rebuild from the sources took 3 h 58 min in the release run.
+A rebuild from the sources took 4 h 26 min in the release run.
 
 Open items and what was not checked
 -----------------------------------
 
-The lane passes its whole sign-off run. The top passes setup and hold in
-every mode and corner, slew, capacitance and fanout, and clock-pin slew, and
-misses two clock items, each in the release's ``signoff/pending`` with its
-figure:
-
-* port-register skew in capture, 0.611 ns on 176 registers (limit 0.5 ns),
-* port-register skew in shift on ``scan_clk[0]``, 1.459 ns on one register
-  (limit 1.2 ns).
-
-Flat timing across both levels (``make flat-timing``) passes in every mode at
-both corners. Flat phase spacing (``make phase-spacing``) reads 5.879 ns from
-phase 0 to phase 1 at the slow corner, under the 6.0 ns that the scan
-protocol above assumes, so until it is closed keep your own skew between
-``scan_clk[0]`` and ``scan_clk[1]`` at the block's pins at zero, or space
-those two phases further apart.
+Both levels pass their whole sign-off runs, and ``signoff/pending`` at the
+release is empty. Flat timing across both levels (``make flat-timing``)
+passes in every mode at both corners (setup +0.150 ns, hold +0.015 ns), and
+flat phase spacing (``make phase-spacing``) reads 6.655 ns at least.
 
 These were not checked:
 

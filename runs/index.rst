@@ -151,6 +151,14 @@ follows the table.
      - 0
      - open
      - 730,461 um2, 34,511 cells
+   * - release 1.1, ``make signoff`` from a clean checkout of 071d956
+     - both levels, GDS, signoff (lane PASS, top PASS), every own check
+     - +0.150
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 730,461 um2, 34,511 cells
 
 Records
 -------
@@ -176,3 +184,4 @@ Records
    top_phase_balance
    top_touchup
    signoff_run_8726527
+   release_1_1

@@ -11,29 +11,20 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 
 ![Top level routed, with the four lane partitions as abstracts](runs/iona_spmv_routed.png)
 
-**Status: the lane is signed off; the top passes every timing and clock
-check, and is not signed off: no whole run of it has passed, and its DRC is
-open.** Release 1.0 (commit
-39c3c73, `runs/release_1_0.rst`) left the top's clocks item and flat phase
+**Status: both levels are signed off.** One `make signoff` from a clean
+checkout of commit 071d956 (release 1.1, `runs/release_1_1.rst`) rebuilt
+both levels from the sources and gave SIGNOFF PASS for the lane partition
+(29 checks) and for the top (30 checks, DRC and LVS included), and every
+own check passed, flat timing and flat phase spacing included.
+`signoff/pending` is empty. Release 1.0 (commit 39c3c73,
+`runs/release_1_0.rst`) had left the top's clocks item and flat phase
 spacing open. The flow after it balances the phase trees, tunes the clocks
 again on the routed wires, gives the top's core-side inputs a hold margin and
 ends the repair stage with a touch-up on the routed database
-(`runs/top_phase_balance.rst`, `runs/top_touchup.rst`). One `make signoff`
-from a clean checkout of commit 8726527 (`runs/signoff_run_8726527.rst`)
-rebuilt both levels: the lane passes its whole run (SIGNOFF PASS); the top
-passed 26 checks, slack (setup +0.150 ns, hold +0.015 ns), clocks (port skew
-0.315 ns in capture, 0.421 ns in shift), electrical, routing, antenna, IR
-and the rest, and every own check passed, flat timing and flat phase spacing
-(6.655 ns) included. The top's run failed levels, lvs and record, because
-`make signoff` started it before the lane's run had ended, and because the
-antenna diodes moved the count of endpoints under exceptions. Its DRC gave
-no verdict before the run was stopped; one deck listed 2,048
-`metal1_pin_Offgrid` items, which are corners of off-grid pin shapes inside
-the kit's own SRAMs, checked only because the lane's run had not ended (in
-a run that finds the lane's, the lane is a checked black box).
-`make signoff` now starts the top's run after the lane's, and the figures
-are recorded anew. No single whole run of the top has passed yet.
-`signoff/pending` is empty.
+(`runs/top_phase_balance.rst`, `runs/top_touchup.rst`). A first clean run of
+that flow (commit 8726527, `runs/signoff_run_8726527.rst`) started the two
+levels' sign-off runs together, so that the top's run found no run of the
+lane's; `make signoff` now starts the top's run after the lane's.
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
 change needs a reason from a report, a review or a failing test. Both levels
@@ -41,12 +32,9 @@ are now built from the frozen RTL.
 
 ## Targets and results
 
-The figures come from the clean `make signoff` of commit 8726527
-(`runs/signoff_run_8726527.rst`): the lane's whole `signoff` run, the top's
-run (whose levels, lvs and record checks failed for the reasons above), and
-the project's own checks. The top's functional IR drop is the hand-off's
-analysis in that run (`runs/handoff_excerpts.rst`), since the run's power
-check left the lanes out.
+The figures come from the release 1.1 run, the clean `make signoff` of
+commit 071d956 (`runs/release_1_1.rst`): both levels' whole `signoff` runs
+and the project's own checks.
 
 | Target | Specification | Lane partition | Top level |
 |---|---|---|---|
@@ -64,11 +52,11 @@ check left the lanes out.
 | Partition utilization | 56% | 55.9% | |
 | Partition outline (goal) | at most 1,234,518 um2 | 1,209.60 x 1,016.82 um, 1,229,945 um2 | 4,979.52 x 1,576.26 um |
 | Channels between partitions | at most 30 um | | 20.16 um |
-| Static IR drop, functional | 0.5% lane, 1.1% top | 0.036% (0.43 mV) | 0.524% (6.29 mV) at 105.1 mW (hand-off analysis) |
+| Static IR drop, functional | 0.5% lane, 1.1% top | 0.036% (0.43 mV) | 0.518% (6.22 mV) at 105.3 mW |
 | Static IR drop, shift | 0.625% lane, 1.375% top | 0.025% (0.30 mV) | 0.442% (5.30 mV) |
 | Hold buffers | under 10% of cell area | 2.59% | 5.31% |
 | Flat timing across both levels | no negative slack | | met: setup +0.150 ns, hold +0.015 ns |
-| DRC and LVS | clean | clean | LVS clean; DRC open (see above) |
+| DRC and LVS | clean | clean | clean |
 
 The lane's utilization is one row under the 56% target, since synthesis of the
 frozen RTL gave 18,115 cells against the 18,237 from which the outline had been
@@ -81,6 +69,25 @@ without one), and repair and the five clock trees add the rest. The top has
 about 5,480 flops against an estimate of 4,000, and its count includes the antenna
 diodes at the partition boundaries, the repeaters of the scan controls and the
 hold buffers.
+
+## Release 1.1
+
+- Commit: 071d956. Built by one `make signoff JOBS=8` from a clean checkout
+  with `build/` empty, 4 h 26 min on this machine (`runs/release_1_1.rst`).
+- Lane partition `iona_lane`: SIGNOFF PASS, 29 checks passed.
+- Top level `iona_spmv`: SIGNOFF PASS, 30 checks passed.
+- Own checks: all passed, each beside its `-bad` run, which failed as it
+  must.
+- `signoff/pending` at 071d956 is empty.
+- Views handed over, per level, from `make handoff` in `build/handoff/`: the
+  final OpenROAD database, GDS (the top merged with the lane), LEF, Verilog
+  netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for
+  func, shift and capture, timing reports of every mode at the slow and fast
+  corners, and IR drop of the functional and shift cases; 50 files in its
+  manifest. Excerpts: `runs/handoff_excerpts.rst`, `runs/top_worst_paths.rst`,
+  `runs/lane_worst_paths.rst`.
+- Figures that rest on the SRAMs' typical-only power tables or on simulated
+  activity without cell delays (power, IR drop) are estimates.
 
 ## Release 1.0
 
@@ -103,10 +110,7 @@ hold buffers.
   netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for
   func, shift and capture, timing reports of every mode at the slow and fast
   corners, and IR drop of the functional and shift cases; 48 files in its
-  manifest. Excerpts: `runs/handoff_excerpts.rst`, `runs/top_worst_paths.rst`,
-  `runs/lane_worst_paths.rst`.
-- Figures that rest on the SRAMs' typical-only power tables or on simulated
-  activity without cell delays (power, IR drop) are estimates.
+  manifest. The excerpts in `runs/` now come from release 1.1.
 
 ## Using the repository
 
@@ -131,9 +135,8 @@ spoiled copy), and runs `signoff run --early` at both levels.
 routed-database repair stage, writes the hand-off views, and runs `signoff` on
 the lane beside the project's own checks, then on the top, which reads the
 lane's run (`make signoff-checks` runs that step alone on the built
-databases). Release 1.0 took 3 h 58 min, with the checks one after another;
-the clean run of 8726527, which started both sign-off runs together and
-shared the machine with a second run, took about 4 h 40 min.
+databases). Release 1.1 took 4 h 26 min on this machine (15 cores, 47 GB),
+alone; the top's DRC decks are most of the last 50 minutes.
 
 | Target | What it does |
 |---|---|
