@@ -147,8 +147,9 @@ Three survivors remain. None of them can be shown at the ports.
 * ``iona_spmv``: the hold value of ``sreq_addr_q[6]`` stuck at 1 in
   ``u_lane2``. The pin register feeds only the scatter queue's write entries,
   and the queue takes an entry only with its valid bit, which is high only in
-  the cycle after a load. The mutant is proved equivalent. See the proof
-  below.
+  the cycle after a load. A proof at the scatter queue's outputs shows the
+  mutant equivalent in functional mode (below); the proof of the whole lane
+  is undecided, and scan mode rests on an argument, not on a proof.
 * ``iona_spmv``: ``~scan_en`` stuck at 1 in the read enable of
   ``iona_sram_z`` in ``u_lane3``. The write enable keeps its gate, and the
   reset that ends a scan session discards whatever a read during shift
