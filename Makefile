@@ -13,9 +13,11 @@ include flow/iona_lane.mk
 include flow/iona_spmv.mk
 include flow/scan_sim.mk
 include flow/checks.mk
+include flow/antenna.mk
 include flow/flat.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include flow/power.mk
 
 # Reference model self-test
 test:
@@ -80,7 +82,8 @@ handoff: top-build
 # The project's own checks on the final databases, each beside the run that shows it failing on a bad input
 OWN_CHECKS = lane-check lane-check-bad top-floorplan-check top-floorplan-check-bad top-tm2-check top-tm2-check-bad \
   xprop xprop-bad scan-sim-lane scan-sim-top scan-sim-bad shift-ir-lane shift-ir-top shift-ir-bad \
-  hold-buffer-area hold-buffer-area-bad flat-timing flat-timing-bad phase-spacing phase-spacing-bad
+  hold-buffer-area hold-buffer-area-bad flat-timing flat-timing-bad phase-spacing phase-spacing-bad \
+  antenna-check antenna-check-bad
 
 # Every level from its sources to GDS, then the sign-off command at both levels and the project's own checks.
 signoff: handoff
@@ -91,8 +94,8 @@ signoff: handoff
 # both have ended, since it reads the lane's run (levels, lvs, drc and the lanes' power), and its DRC decks alone take
 # up to 40 GB at -j 8. In a run that started the two sign-off runs together, the top's run found no run of the
 # lane's (levels and lvs failed, its power left the lanes out, and its DRC checked the lanes whole, down to the
-# off-grid pin shapes inside the kit's SRAMs). Each run writes its output to its log, printed
-# at the end.
+# off-grid pin shapes inside the kit's SRAMs). Each run writes its output to its log, printed at the end, and the
+# power and clock tables by class come last, from the two runs.
 signoff-checks:
 	mkdir -p build/signoff
 	status=0; \
@@ -104,6 +107,9 @@ signoff-checks:
 	signoff run signoff/iona_spmv.toml -j $(JOBS) --out build/signoff/iona_spmv > build/signoff/iona_spmv.log 2>&1 || \
 	  { echo "signoff: the top's sign-off run failed"; status=1; }; \
 	cat build/signoff/iona_lane.log build/signoff/iona_spmv.log; \
+	for target in power-classes power-classes-bad clock-report; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
 clean:
