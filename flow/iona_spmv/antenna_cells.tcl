@@ -1,8 +1,10 @@
 # Antenna diodes at the partitions' edges
 # The lane abstract carries no antenna values, so check_antennas cannot see the gate area behind its inputs,
-# nor the partitions' drivers when they reach a top gate. Put a diode beside each partition input and beside
-# each top gate that a partition drives, before global routing.
+# nor the partitions' drivers when they reach a top gate. Give the lane's inputs their gate area, and put a diode
+# beside each partition input and beside each top gate that a partition drives, before global routing.
 # The flow sources this hook inside a procedure, so the values that add_diode reads live in the global namespace.
+source $::env(TOP_DIR)/lane_antenna.tcl
+
 set block [ord::get_db_block]
 set ::antenna_diode [[ord::get_db] findMaster sg13g2_antennanp]
 set ::antenna_core [$block getCoreArea]
