@@ -185,3 +185,6 @@ Records
    top_touchup
    signoff_run_8726527
    release_1_1
+   power_baseline_1_1
+   antenna_release_1_1
+   top_units_1_1

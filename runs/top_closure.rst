@@ -199,9 +199,10 @@ Open
 Pictures
 --------
 
-``iona_spmv_units.png`` shows the routed strip with the standard cells
-coloured by unit. Only flops keep their unit's name in the flat netlist, so
-the logic between them is drawn grey. ``iona_spmv_congestion.png`` adds the
-global-route congestion of the rebuilt top below it (0 overflow; median
-usage 73% of the strip's gcells outside the macros). Both are made by
-``make top-picture-units`` and ``top-picture-congestion``.
+``iona_spmv_units.png`` now shows release 1.1's strip with every cell
+attributed to its unit (``top_units_1_1.rst``). In this run's picture only
+flops kept their unit's name, and the logic between them was drawn grey.
+``iona_spmv_congestion.png`` adds the global-route congestion of the rebuilt
+top below it (0 overflow; median usage 73% of the strip's gcells outside the
+macros). Both are made by ``make top-picture-units`` and
+``top-picture-congestion``.

@@ -21,6 +21,14 @@ UNITS = [
     ("u_reg_if", "#1a1a6e"),
 ]
 
+# Classes outside the units
+# Top cells that only feed a partition (clock and scan repeaters, antenna diodes at its pins, ties) share one fill.
+OTHER_CLASSES = [
+    ("clock_and_reset", "#5a5a5a", "clocks and resets"),
+    ("partition", "#b0b0b0", "lane feeds"),
+    ("unattributed", "#000000", "unattributed"),
+]
+
 # Other fills
 TOP_GREY = "#c4c4c4"
 PARTITION_GREY = "#ececec"
@@ -63,6 +71,34 @@ def read_lefs(paths):
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return macros
+
+
+def read_cells(path):
+    """Box, class and rule of every standard cell in the attribution table"""
+    known = {unit for unit, _ in UNITS} | {name for name, _, _ in OTHER_CLASSES}
+    cells = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read cell table {path}: {error}")
+    with handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["instance", "x", "y", "w", "h", "unit", "rule"]:
+            fail(f"{path} is no cell table (header {header})")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                name, x, y, width, height, unit, rule = fields
+                box = db.DBox(float(x), float(y), float(x) + float(width), float(y) + float(height))
+            except ValueError:
+                fail(f"{path} line {number} cannot be read: {line.strip()!r}")
+            group = "partition" if unit.startswith("u_lane") else unit
+            if group not in known or not rule:
+                fail(f"{path} line {number}: {name} has no known class ({unit!r}, rule {rule!r})")
+            cells.append((name, box, group, rule))
+    if not cells:
+        fail(f"{path} holds no cells")
+    return cells
 
 
 class Design:
@@ -216,15 +252,8 @@ def unit_of(name, colours):
     return first if first in colours and "." in name else None
 
 
-def draw_units(canvas, design, frame, pixel):
-    """Draw the strip with its cells by unit and return the cell count of each unit"""
-    colours = dict(UNITS)
-
-    # Register the fills from the bottom up, since later styles are drawn on top
-    for colour in (PARTITION_GREY, SRAM_FILL, TOP_GREY, *colours.values()):
-        canvas.layer(colour)
-
-    # Partitions and SRAMs
+def draw_blocks(canvas, design, frame, pixel):
+    """Partitions as outlined boxes with their names, and SRAMs"""
     for name, _, box in design.partitions():
         visible = box & frame
         if visible.empty():
@@ -238,6 +267,16 @@ def draw_units(canvas, design, frame, pixel):
             canvas.outline(box, INK)
             owner = name.split(".", 1)[0]
             canvas.plate(f"{owner} SRAM", box.center().x, box.center().y, 16 * pixel)
+
+
+def draw_units(canvas, design, frame, pixel):
+    """Draw the strip with its cells by the unit in their names and return the cell count of each unit"""
+    colours = dict(UNITS)
+
+    # Register the fills from the bottom up, since later styles are drawn on top
+    for colour in (PARTITION_GREY, SRAM_FILL, TOP_GREY, *colours.values()):
+        canvas.layer(colour)
+    draw_blocks(canvas, design, frame, pixel)
 
     # Standard cells by unit
     counts = {unit: 0 for unit in colours}
@@ -257,6 +296,29 @@ def draw_units(canvas, design, frame, pixel):
 
     canvas.outline(frame, INK)
     return counts
+
+
+def draw_classes(canvas, design, cells, frame, pixel):
+    """Draw the strip with every cell in the colour of its class from the table"""
+    colours = dict(UNITS)
+    colours.update({name: colour for name, colour, _ in OTHER_CLASSES})
+
+    # Check that the table holds every cell of the DEF, so that none is left undrawn
+    names = {name for name, _, _, _ in cells}
+    missing = [name for name, _ in design.cells if name not in names]
+    if missing:
+        fail(f"{len(missing)} cells of the DEF are missing from the cell table, first {missing[:5]}")
+    outside = [name for name, box, _, _ in cells if not box.inside(frame)]
+    if outside:
+        fail(f"{len(outside)} cells lie outside the strip, first {outside[:5]}")
+
+    # Register the fills from the bottom up, then draw the blocks and the cells
+    for colour in (PARTITION_GREY, SRAM_FILL, *colours.values()):
+        canvas.layer(colour)
+    draw_blocks(canvas, design, frame, pixel)
+    for _, box, group, _ in cells:
+        canvas.box(box, colours[group])
+    canvas.outline(frame, INK)
 
 
 def draw_legend(canvas, entries, left, top, width, pixel, columns):
@@ -284,6 +346,32 @@ def unit_entries(counts):
     return entries
 
 
+def class_entries(cells):
+    counts = {}
+    for _, _, group, _ in cells:
+        counts[group] = counts.get(group, 0) + 1
+    entries = [(colour, f"{unit} ({counts.get(unit, 0)} cells)") for unit, colour in UNITS]
+    entries += [(colour, f"{label} ({counts.get(name, 0)} cells)") for name, colour, label in OTHER_CLASSES]
+    entries.append((None, "500 um"))
+    return entries
+
+
+def report_classes(cells):
+    """Print the cell count and area of every class, and the share of every rule"""
+    areas = {}
+    counts = {}
+    rules = {}
+    for _, box, group, rule in cells:
+        counts[group] = counts.get(group, 0) + 1
+        areas[group] = areas.get(group, 0.0) + box.area()
+        rules[rule] = rules.get(rule, 0) + 1
+    for name in [unit for unit, _ in UNITS] + [name for name, _, _ in OTHER_CLASSES]:
+        report(f"{name}: {counts.get(name, 0)} cells, {areas.get(name, 0.0):.0f} um2")
+    for rule, count in sorted(rules.items(), key=lambda item: -item[1]):
+        report(f"rule {rule}: {count} cells, {100.0 * count / len(cells):.1f}%")
+    report(f"{counts.get('unattributed', 0)} of {len(cells)} cells unattributed")
+
+
 def check_size(path, limit):
     with open(path, "rb") as handle:
         size = len(handle.read())
@@ -296,6 +384,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the top strip with its standard cells coloured by unit.")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed top")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with every master of the DEF")
+    parser.add_argument("--cells", required=True, help="attribution table of every standard cell")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=2000, help="image width in pixels")
     parser.add_argument("--partition", default="iona_lane", help="master of the partitions below the strip")
@@ -307,22 +396,22 @@ def main():
     report(f"reading {args.def_path}")
     design = Design(args.def_path, args.lef, args.partition)
     frame = design.strip(args.margin)
-    report(f"{len(design.cells)} standard cells, strip from ({frame.left:.1f}, {frame.bottom:.1f}) "
+    report(f"reading {args.cells}")
+    cells = read_cells(args.cells)
+    report(f"{len(cells)} standard cells, strip from ({frame.left:.1f}, {frame.bottom:.1f}) "
            f"to ({frame.right:.1f}, {frame.top:.1f}) um")
 
     # Draw the strip with the title above and the legend below
     pixel = frame.width() / (args.width - 40)
     canvas = Canvas()
-    counts = draw_units(canvas, design, frame, pixel)
+    draw_classes(canvas, design, cells, frame, pixel)
     title = args.title or f"{design.name} standard cells by unit"
     canvas.text(title, frame.left, frame.top + 22 * pixel, 20 * pixel)
-    bottom = draw_legend(canvas, unit_entries(counts), frame.left, frame.bottom - 12 * pixel, frame.width(), pixel, 4)
+    bottom = draw_legend(canvas, class_entries(cells), frame.left, frame.bottom - 12 * pixel, frame.width(), pixel, 4)
     area = db.DBox(frame.left - 20 * pixel, bottom - 12 * pixel, frame.right + 20 * pixel, frame.top + 44 * pixel)
 
-    # Count the cells of each unit, then save
-    for unit, _ in UNITS:
-        report(f"{unit}: {counts[unit]} cells")
-    report(f"top level: {counts[None]} cells")
+    # Report the classes, then save
+    report_classes(cells)
     width, height = canvas.save(args.out, area, args.width)
     report(f"image {width} x {height} pixels")
     check_size(args.out, args.limit)
