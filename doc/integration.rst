@@ -10,12 +10,10 @@ specified in the interface document.
 This note describes release 1.1 (commit 071d956). Both levels are signed
 off: the lane partition and the top pass their whole ``signoff`` runs (SIGNOFF
 PASS), and every check of the project's own passes. The outline, the rails and
-taps, the IR drop, the scan protocol's budgets, the clock latency and skew and
-the closing figures come from the release run, one ``make signoff`` from a
-clean checkout (``runs/release_1_1.rst``). The port slack figures further
-down were measured on an earlier database (``runs/top_signoff.rst``) and were
-not measured again, so treat them as approximate. What was not checked is
-listed at the end.
+taps, the IR drop, the scan protocol's budgets, the clock latency and skew,
+the port slacks and the closing figures come from the release run, one
+``make signoff`` from a clean checkout (``runs/release_1_1.rst``). What was
+not checked is listed at the end.
 
 Outline and pins
 ----------------
@@ -340,17 +338,117 @@ with the rest of the cycle.
      - 16.0 ns, with three cycles for setup
      - capture
 
-In the top's sign-off run of an earlier database (``runs/top_signoff.rst``)
-the port paths met these budgets in functional and capture mode. The least
-setup slack was +0.485 ns from an input (``nz_tvalid`` into a clock gate)
-and +2.695 ns to an output (``nz_tready``), both at the slow corner. The
-least hold slack was +0.071 ns from an input (``nz_tdata[83]``) and
-+0.054 ns to an output (``res_tdata[27]``), both at the fast corner. Those
-port figures were not read again. In the release's sign-off run every path
-of the top, port paths included, meets setup and hold in every mode and
-corner: the least hold slack in shift is +0.038 ns at the fast corner, so the
-shift hold miss of that earlier database from ``scan_in[0]`` to
-``scan_in[2]`` (up to 0.040 ns) is gone.
+In the release's sign-off runs every port path meets its budget in every mode
+at every corner. The table gives the least slack of the paths from an input
+to a register and from a register to an output, in ns, with the port that has
+it. The lane's rows count against the lane's own budgets, which the
+implementation plan gives under Lane port budgets. In shift some of the top's
+worst paths run into or out of a lane copy, and those end or start at the
+lane's pin as its timing view gives it. The typical corner lies between the
+slow and fast figures in every column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 8 19 19 18 18
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, input to register
+     - Setup, register to output
+     - Hold, input to register
+     - Hold, register to output
+   * - top
+     - func
+     - slow
+     - +0.266 (``nz_tvalid``)
+     - +2.859 (``res_tdata[48]``)
+     - +0.520 (``reg_wdata[17]``)
+     - +0.530 (``reg_rdata[17]``)
+   * - top
+     - func
+     - fast
+     - +2.843 (``nz_tvalid``)
+     - +3.647 (``host_ready``)
+     - +0.177 (``reg_wdata[17]``)
+     - +0.183 (``reg_rdata[17]``)
+   * - top
+     - capture
+     - slow
+     - +0.266 (``nz_tvalid``)
+     - +2.859 (``res_tdata[48]``)
+     - +0.520 (``reg_wdata[17]``)
+     - +0.530 (``reg_rdata[17]``)
+   * - top
+     - capture
+     - fast
+     - +2.843 (``nz_tvalid``)
+     - +3.647 (``host_ready``)
+     - +0.177 (``reg_wdata[17]``)
+     - +0.183 (``reg_rdata[17]``)
+   * - top
+     - shift
+     - slow
+     - +19.078 (``scan_in[8]``)
+     - +20.665 (``scan_out[9]``)
+     - +0.314 (``scan_in[4]``)
+     - +0.965 (``scan_out[6]``)
+   * - top
+     - shift
+     - fast
+     - +22.003 (``scan_in[8]``)
+     - +22.689 (``scan_out[0]``)
+     - +0.080 (``scan_in[4]``)
+     - +0.364 (``scan_out[6]``)
+   * - lane
+     - func
+     - slow
+     - +1.197 (``sreq_valid[3]``)
+     - +2.500 (``sq_pop``)
+     - +0.349 (``slot_op[2]``)
+     - +0.367 (``xret_tag[2]``)
+   * - lane
+     - func
+     - fast
+     - +2.907 (``sreq_valid[3]``)
+     - +3.455 (``sq_pop``)
+     - +0.085 (``slot_op[2]``)
+     - +0.117 (``xret_tag[2]``)
+   * - lane
+     - capture
+     - slow
+     - +0.258 (``scan_en``)
+     - +2.371 (``scan_out[1]``)
+     - +0.349 (``slot_op[2]``)
+     - +0.367 (``xret_tag[2]``)
+   * - lane
+     - capture
+     - fast
+     - +2.907 (``sreq_valid[3]``)
+     - +3.455 (``sq_pop``)
+     - +0.085 (``slot_op[2]``)
+     - +0.117 (``xret_tag[2]``)
+   * - lane
+     - shift
+     - slow
+     - +22.069 (``scan_in[0]``)
+     - +21.930 (``scan_out[1]``)
+     - +0.539 (``scan_in[1]``)
+     - +1.151 (``scan_out[5]``)
+   * - lane
+     - shift
+     - fast
+     - +23.063 (``scan_in[0]``)
+     - +23.095 (``scan_out[1]``)
+     - +0.183 (``scan_in[1]``)
+     - +0.386 (``scan_out[5]``)
+
+The resets are left out, because they have no budget. In capture,
+``scan_en`` reaches the top's flops with at least +0.471 ns of setup at the
+slow corner and +0.196 ns of hold at the fast corner. Its path on into the
+lanes is timed flat, as described under Capture below. Over all paths, port
+paths included, the least margins of the runs are +0.150 ns of setup and
++0.015 ns of hold at the top and +0.258 ns and +0.028 ns in the lane.
 
 Test
 ----

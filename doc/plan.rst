@@ -673,18 +673,13 @@ writes the outline and the macro placement from the lane's LEF.
 
 The four lane copies sit at y = 30.24 um and x = 40.32, 1,270.08, 2,499.84 and
 3,729.60 um, in orientations R0, MY, R0 and MY, so that every copy's pins land
-on the top's tracks. The top's logic fills the strip north of them. In global
-routing of the first top run, 1,059 nets crossed the busiest cut of the strip
-and used 64% of its Metal3 and Metal5 tracks, so the strip is not made
-shorter. Its area is set by routing, not by cells. The top's 710,876 um2 of
-standard cells and its two SRAMs fill 37% of the strip's 2,444,345 um2 (top
-sign-off run). The row-extent SRAM stands at the strip's west end at
-(40.32, 1,409.05) um and the result SRAM at its east end at (4,236.00,
-1,409.05) um, both R0 with their north edges on the core's north edge and
-their pins facing south. The 131 pins of the nonzero stream are on the west
-edge and the 75 of the result stream on the east edge, on Metal3 beside the
-strip, and the 216 host, clock, reset, register and scan pins at the middle of
-the north edge.
+on the top's tracks. The top's logic fills the strip north of them. The
+row-extent SRAM stands at the strip's west end at (40.32, 1,409.05) um and
+the result SRAM at its east end at (4,236.00, 1,409.05) um, both R0 with their
+north edges on the core's north edge and their pins facing south. The 131 pins
+of the nonzero stream are on the west edge and the 75 of the result stream on
+the east edge, on Metal3 beside the strip, and the 216 host, clock, reset,
+register and scan pins at the middle of the north edge.
 
 The top's grid draws TopMetal1 and TopMetal2 straps over each of the lanes'
 124 TopMetal1 straps (64 ``VDD``, 60 ``VSS``), found by query on the placed
@@ -697,6 +692,37 @@ TopMetal2, and ``VDD`` straps pass under the ``VSS`` rail on TopMetal1 and
 join theirs through via arrays. Each rail has three taps on each of those
 edges, at a sixth, a half and five sixths of the die width (829.92, 2,489.76
 and 4,149.60 um).
+
+East-west routing sets the strip's height. ``floorplan.py`` does not compute
+it. It takes a row count, 132 unless you set the make variable ``STRIP_ROWS``,
+and derives the die from it. The count was kept after the global route of the
+first top run (``runs/top_place_first.rst``). In the strip only Metal3 and
+Metal5 run east and west, because Metal1 carries no signals and TopMetal1 runs
+north and south. In the global route of release 1.1 (``5_1_grt.log``) these
+two layers carry most of the demand, 47.0% and 34.6% of their capacity,
+against 22.2% on Metal2, 9.9% on Metal4 and 0.09% on TopMetal1. At the busiest
+cut, x = 1,500 um, the nets take 75% of the usable Metal3 and Metal5 tracks
+(1,252 crossings on 1,662 tracks, counted by
+``flow/iona_spmv/strip_crossings.py`` from the release's route guides), and
+Metal3 alone reaches 84% at x = 2,000 um. The congestion map
+(``runs/iona_spmv_congestion.png``) reads a median 73% of capacity over the
+strip's gcells outside the macros, with 19.1% of them at 90% or more. The heat
+lies in the southern half of the strip over lanes 0 to 2, where the buses meet
+the lanes' pin rows, while the northern band and the strip over lane 3 stay
+mostly below 70%. The map was drawn from the database of
+``runs/top_closure.rst``, and the global route of release 1.1 gives the same
+median and share. A strip a quarter shorter would leave no spare track at the
+busiest cut, so the strip stays at 132 rows.
+
+The other candidates do not bound the height. The standard cells fill 29.9% of
+the strip (730,461 of 2,444,345 um2 in the release's sign-off run), and 37.8%
+with the two SRAMs. The lanes' pins sit on Metal2 and Metal4, whose tracks are
+lightly used, and what they add is the horizontal demand of the buses that
+meet them. The TopMetal1 and TopMetal2 straps cross the strip north and south
+and take from the horizontal layers only their via stacks down to the Metal1
+rails, which show as thin stripes on the map. Metal5 straps lie only over the
+two SRAMs. The SRAMs are 136.97 um tall and stand at the ends of the strip,
+where the cuts are least used (24% at x = 250 um and 14% at x = 4,750 um).
 
 Budgets
 -------
@@ -801,8 +827,16 @@ both levels (``make flat-timing``, on the databases of
 capture setup by 0.467 ns at the slow corner, from ``scan_en`` into a lane
 clock gate. On that path the top's buffers took 2.71 ns from its pin to the
 lane's input buffer, the lane took 5.00 ns from there to the gate, and the
-gate's clock arrived 1.55 ns before the mean. Neither level has a database
-built with the split yet, so the split has no measured figure.
+gate's clock arrived 1.55 ns before the mean.
+
+Release 1.1 is built with the split. Its flat timing, run by the release's
+``make signoff`` (``runs/release_1_1.rst``), meets capture setup into the
+lanes with +0.909 ns at the slow corner. The worst path is of the same kind,
+from ``scan_en`` to a clock gate of ``u_lane3``. It takes 1.52 ns from the pin
+through the top's repeaters and 4.97 ns from the last of them to the gate, and
+the gate's clock arrives 1.38 ns before the clock of the register that the
+input delay counts from. In the lane's own sign-off run the same gate meets
+the lane's share with +0.258 ns, the least setup slack of the lane.
 
 Static IR drop
 ~~~~~~~~~~~~~~
