@@ -37,8 +37,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
 export LANE_SDC = $(SDC_FILE)
 
-# Leaf clusters of eight flops need no sg13g2_buf_16, which the tree builder picks by default
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# Leaves of eight flops below each gate come first, and the tree builder then buffers the combiners' nets
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_leaves.tcl
 
 # Timing repair
 # Repair setup with some margin, since global routing and extraction still move the clock gate checks.
@@ -54,4 +54,5 @@ $(LANE_RESULTS)/2_1_floorplan.odb: $(LANE_DIR)/floorplan.py $(PRE_FLOORPLAN_TCL)
   $(LANE_DIR)/pin_place.tcl $(COMMON_DIR)/scan_replace.tcl $(MAKE_TRACKS) $(FASTROUTE_TCL) $(LANE_SDC_SOURCES)
 $(LANE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/scan_stitch.tcl $(COMMON_DIR)/tie_share.tcl \
   $(COMMON_DIR)/placement_gate.tcl
-$(LANE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl
+$(LANE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl \
+  $(COMMON_DIR)/clock_balance.tcl

@@ -15,6 +15,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+source $::env(COMMON_DIR)/clock_balance.tcl
+source $::env(COMMON_DIR)/report_clock_tree.tcl
 source $::env(COMMON_DIR)/clock_fanout.tcl
 
 # Repair setup, then hold at both corners
