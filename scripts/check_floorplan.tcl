@@ -4,7 +4,7 @@
 set pitch 0.48
 set row_height 3.78
 set target_utilization 0.56
-set largest_growth 0.20
+set largest_growth 0.137
 set chain_limit 800
 set chain_spread 0.10
 set pin_layers {Metal2 Metal4}

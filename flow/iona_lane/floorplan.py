@@ -17,8 +17,9 @@ MARGIN_Y = 1 * ROW_HEIGHT
 
 # Sizing rule: standard cells and macros over the core on the final layout
 TARGET_UTILIZATION = 0.56
-# The clock tree, repairs and hold buffers added 19% to the scan netlist's cell area on the routed lane.
-GROWTH = 0.20
+# The clock tree, repairs and hold buffers added 13.7% to the scan netlist's cell area on the first lane routed
+# with leaves of eight below each clock gate (19.9% with the tree builder's own trees).
+GROWTH = 0.137
 
 # Macro row along the south edge, west to east: both x banks over the x request pins,
 # then the scatter bank under the scatter request pins.
