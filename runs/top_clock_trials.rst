@@ -1,0 +1,82 @@
+Top clock tree trials for power
+===============================
+
+Release 1.1's top drew 30.06 mW in its clock trees, 59.8% of its own
+50.23 mW (``power_baseline_1_1.rst``). The tree builder ran with its default
+buffer list, so it chose ``sg13g2_buf_16`` for the root and the sinks (2,482
+of the 2,904 clock-tree cells), with a repeater every 100 um and leaf clusters
+of at most 50 um across.
+
+Three trees were built on the top's placed database of the clean ``make
+signoff`` of 6f67e35 (release 1.1's sources), each through the whole tree
+stage: the tree, ``clock_balance.tcl``, the phase balance, the early-register
+delays and the timing repair of ``post_cts.tcl``. Clock power is the timer's
+clock group at the slow corner with the clocks' own activity, read the same
+way on release 1.1's tree-stage database, so it ranks the trees and is not a
+sign-off figure. Slack is the tree stage's own, on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 11 19 10 10
+
+   * - Tree
+     - Clock-tree cells
+     - Clock power
+     - Phase spread, slow
+     - Setup
+     - Hold
+   * - release 1.1: ``sg13g2_buf_16``, 100 um, 50 um clusters
+     - 2,482 buf_16, 180 buf_8, 78 buf_4, 112 gates
+     - 19.1 mW
+     - 0.25 to 0.75 ns
+     - -0.68
+     - +0.10
+   * - A: planned trunk, own leaves below each gate (as in the lane)
+     - 2,587 buf_4, 1,014 buf_2, 297 buf_8, 147 buf_1, 356 gates
+     - 9.3 mW
+     - 0.58 to 1.80 ns
+     - -1.03
+     - -0.26
+   * - B: ``sg13g2_buf_4`` and ``buf_8``, 300 um, 100 um clusters
+     - 1,766 buf_8, 132 buf_4, 32 buf_16, 112 gates
+     - 9.5 mW
+     - 0.39 to 0.76 ns
+     - -0.70
+     - +0.10
+   * - C: planned trunk, then B below it
+     - 2,015 buf_8, 1,415 buf_4, 27 buf_16, 112 gates
+     - not read
+     - 0.48 to 1.67 ns
+     - -0.60
+     - -0.14
+
+B goes into the flow (``flow/iona_spmv/config.mk``). Its 32 ``sg13g2_buf_16``
+are the placement's repeaters on the long clock nets before the tree, not the
+tree builder's.
+
+The planned trunk (A and C) ran from the ``clk`` pin south to a run 20 um
+above the lanes, then west and east to a node between each pair of lanes,
+with a ``sg13g2_buf_8`` every 400 um, equal branches from each node to its
+two lanes' ``clk`` pins, and a branch from the nearest trunk point to each
+phase combiner: 27 buffers. It failed for two reasons.
+
+* With the trunk built, the tree builder must be kept off its nets. Given
+  the combiners' nets with ``-clk_nets`` (A), the builder found 3 sinks on
+  phase 0's net, copied the combiner (``clone_1_g_phase[0].u_clock.u_cell``),
+  moved the other 82 loads to the copy and left its net unbuffered, so 822
+  registers of phase 0 came out up to 3 ns late. A second
+  ``clock_tree_synthesis`` on the copy's net stops with ``CTS-0065``. Left to
+  find its roots itself (C), the builder skips the trunk's nets
+  (``CTS-0105``) and builds each combiner's macro and register trees apart.
+  It then no longer balances them against each other, which it does only
+  below a root of its own, and the phases spread up to 1.67 ns.
+* The early-register step then put delay on 375 (C) to 332 (A) leaf nets,
+  against 19 in release 1.1, and the setup repair could not close the tree
+  stage.
+
+The lane's leaves (A) cut the clock power no further than B at the top,
+because the top's gates drive registers spread along the strip: split into
+clusters of 300 um, its 112 gates became 356.
+
+Not done: no routed database of A or C was built. B's figures after routing
+and sign-off come from the build that follows this record.
