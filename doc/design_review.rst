@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. Every fault
-below was shown with a failing case. The table gives the fix and the test or
-run that covers it. Rows 14 to 17 come from a second reading of the plan. The
+The plan was reviewed before design work by working concrete cases through it
+against the requirements. Every fault below was shown with a failing case. The
+table gives the fix and the test or run that covers it. Rows 14 to 17 come
+from a second reading of the plan, and rows 18 to 22 from the review of the
+plan for release 1.2, which rebuilds the clock trees for power. The
 protocol models found no further fault, and the decisions that they forced are
 listed in the models document.
 
@@ -159,3 +160,54 @@ listed in the models document.
      - A dropped slot makes no memory access but keeps its tag, lane mask and
        end mark, and adds 0. A dropped ``GATHER`` slot returns 0.
      - bench ``test=errors``
+   * - 18
+     - The lane's floorplan rule counts no buffer and adds a fixed 20% for
+       growth. A tree with half of release 1.1's 1,317 buffers leaves the
+       routed lane at about 54.7% on the same 269 rows, under the floorplan
+       check's 55.5%, and the top's die does not shrink.
+     - serious
+     - The growth is measured on the first lane routed with the new trees,
+       the rule and the floorplan check take it, and the lane is built again
+       on the outline that it gives.
+     - floorplan check of the routed lane (55.5% to 56.5%) in
+       ``make signoff``; the top's die area against release 1.1's
+   * - 19
+     - The kit's fanout limit of 8 binds clock trees, so leaves of eight are
+       already at the cap, and the lane's floor is about 550 to 700 buffers.
+       A slew rule at every corner would be stricter than sign-off's 150 ps
+       at the typical corner, which release 1.1 meets at 121.5 ps and misses
+       at the slow corner.
+     - moderate
+     - Sign-off's rule stays. The goals are set on clock-tree power, not on a
+       buffer count, and the slow-corner slews are recorded.
+     - sign-off's clock-slew item; the clock tables at three corners
+       (``make clock-report``, ``runs/power_baseline_1_1.rst``)
+   * - 20
+     - A target of 4.0 ns for the top's clock arrival needs the lanes' pins
+       reached in 1.69 ns, while the lane's own tree, rebuilt in the same job,
+       has no latency bound. Any offset comes off the crossings (setup
+       +0.150 ns, hold +0.015 ns) and off phase spacing (6.655 ns).
+     - serious
+     - The lane's ``clk`` and scan clock latencies stay at or under release
+       1.1's, its views are frozen before the top's tree is built, and the
+       top's target comes from the trunk's plan.
+     - the clock tables of both levels (``make clock-report``); flat timing
+       and phase spacing in the release run
+   * - 21
+     - The lane's abstract carries no antenna values, so sign-off's antenna
+       check passes whatever the top removes at the lanes' pins, and the
+       kit's deck passes most such violations.
+     - serious
+     - The diodes stay. The stricter deck runs on the merged GDS of release
+       1.1 and of the new build.
+     - ``make antenna-check`` in ``make signoff``, and its report for
+       release 1.1 (``runs/antenna_release_1_1.rst``)
+   * - 22
+     - Delay in the clock to save hold cells costs more than it saves. The
+       lane's 691 hold cells draw 0.17 mW in all, one clock buffer about
+       3.5 uW, and the worst hold paths end at SRAM pins, where the hold time
+       is the macro's.
+     - moderate
+     - Skew is cut by the tree's structure only, and hold cells are not a
+       goal.
+     - the power tables by class before and after (``make power-classes``)
