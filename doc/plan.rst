@@ -430,6 +430,41 @@ captured.
 Clock trees
 ~~~~~~~~~~~
 
+In the lane the three stages next to the registers are built before the tree
+builder runs (``flow/common/clock_leaves.tcl``). A clock gate of more than 64
+registers is split into copies, every gate gets a buffer at its side, and
+leaves of ``sg13g2_buf_2`` drive at most eight flops each. The registers on a
+combiner's own net are clustered in the same way behind a buffer that stands
+in for a gate, and each SRAM clock pin gets a chain of three buffers. Every
+register and memory pin then sits three stages below a load of its combiner's
+net, and the tree builder buffers only the combiners' nets and the ``clk``
+pin's net. ``flow/common/clock_balance.tcl`` then sizes each buffer between
+``sg13g2_buf_1`` and ``sg13g2_buf_8`` against the one above it, until the
+registers below it arrive within 50 ps of their neighbours at the slow corner,
+and sizes up every buffer whose clock pins see more than 0.18 ns of slew
+there, about 135 ps at the typical corner where sign-off allows 150. The tree
+builder's own lane trees, one per gate with leaves of four flops, took 1,317
+``sg13g2_buf_8``. The leaves cut that to about 780 smaller buffers and the
+lane's clock power from 4.70 to 2.85 mW (``runs/lane_clock_leaves.rst``).
+
+At the top a gate's registers lie along the 5 mm strip, so the tree builder
+builds the whole tree, but from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only,
+with a repeater every 300 um and leaf clusters up to 100 um across, and
+``clock_balance.tcl`` sizes it as in the lane. A planned ``clk`` trunk from the
+pin to the lanes and combiners was tried and left out, because with it the
+tree builder no longer balanced each combiner's register and memory trees
+against each other (``runs/top_clock_trials.rst``).
+
+The top's target for its mean ``clk`` arrival at the slow corner is the lane's
+mean ``clk`` latency from its pin plus the arrival of ``clk`` at the latest of
+the four lanes' pins, so that the registers on both sides of a crossing take
+the same edge together. With the rebuilt lane (1.874 ns from its views) and
+the tree that the flow builds to the lanes' pins (2.025, 2.506, 2.570 and
+2.321 ns, read by the repair stage on extracted wires), the target is
+4.44 ns. The top's own registers arrived at 4.74 ns there, so the lanes' pins
+are delayed until their registers line up with the top's
+(``runs/top_clock_trials.rst``). Release 1.1's top arrived at 5.11 ns.
+
 Each combiner drives a tree of its own, and the tree builder balances the
 trees of one clock against each other and, at the top, against the lanes'
 clock latency from their timing views. At the slow corner it left the top's
@@ -629,18 +664,19 @@ Floorplan
 Lane partition
 ~~~~~~~~~~~~~~
 
-The lane is 1,209.60 by 1,016.82 um, 2,520 pitches of 0.48 um by 269 rows of
-3.78 um, with a core of 1,200.00 by 1,009.26 um (1,211,112 um2). The core
+The lane is 1,209.60 by 982.80 um, 2,520 pitches of 0.48 um by 260 rows of
+3.78 um, with a core of 1,200.00 by 975.24 um (1,170,288 um2). The core
 keeps 10 pitches (4.80 um) from the east and west edges and one row from the
 north and south edges. The width is fixed and the height is derived from the
 scan netlist at depth 12. The standard-cell area with the scan flops swapped
-in, grown by 20% for the clock tree and repair, plus 241,269 um2 of SRAM, is
-divided by 56% and by the core width, and rounded up to whole rows. The 20%
-is the growth that the first routed lane showed (19%) from its scan netlist.
-The netlist of the frozen RTL has 18,115 cells, so the rule gives one row
-less than the netlist before the freeze (1,020.60 um). The routed and repaired
-lane measured 55.9%, 436,142 um2 of standard cells and the SRAMs over the core
-(sign-off run of ``runs/lane_frozen_rtl.rst``).
+in, grown by 13.7% for the clock tree and repair, plus 241,269 um2 of SRAM, is
+divided by 56% and by the core width, and rounded up to whole rows. The 13.7%
+is the growth that the first lane routed with the clock leaves showed from its
+scan netlist of 363,726 um2 (413,442 um2 of routed cells,
+``runs/lane_clock_leaves.rst``). Release 1.1's trees grew the lane by 19.9%,
+and the rule then took 20% and gave 267 core rows. The rebuilt lane's routed
+cells and SRAMs fill 56.0% of the new core (414,376 um2 of cells before the
+repair stage).
 
 The three SRAMs stand in a row along the south edge, turned MX so that their
 pins face north: x bank 0 at x = 4.80 um, x bank 1 at 262.08 um and the scatter

@@ -73,8 +73,8 @@ the net unbuffered.
 registers arrive, on average, more than 50 ps after those of the buffer above
 it takes the next size up, and one more than 50 ps before takes the next size
 down, in rounds at the slow corner. Splitting gates by span as well as count
-doubled the lane's gates to 290 and left the spread as it was, so the lane
-splits by count alone (``CLOCK_CLUSTER_SPAN``).
+doubled the lane's gates to 290 and left the spread as it was, so gates are
+split by count alone.
 
 First routed lane
 -----------------
@@ -130,3 +130,67 @@ release 1.1. The floorplan rule (``flow/iona_lane/floorplan.py``) and the
 lane's floorplan check now take 13.7%. With 56% utilization the rule gives
 258 core rows in place of 267: the lane is 1,209.60 by 982.80 um
 (1,188,795 um2, was 1,229,945 um2).
+
+Rebuilt lane
+------------
+
+The lane was built again on the new outline from the floorplan on, and its
+sign-off ran whole with ``--record`` (the figures moved from release 1.1's,
+so ``runs/signoff.csv`` now holds these). The first build on the new outline
+failed the clock-pin slew on one pin (154.0 ps at the typical corner): a leaf
+of the ungated cluster of phase 3 reached from 113 um east to 522 um west of
+its buffer. Leaves that span more than 400 um are now halved, and the second
+build passed:
+
+::
+
+    PASS  clocks       18 of 18 items passed, 638 s
+    SIGNOFF PASS iona_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Rebuilt lane
+   * - Outline
+     - 1,209.60 x 1,016.82 um
+     - 1,209.60 x 982.80 um
+   * - Utilization
+     - 55.93%
+     - 56.07%
+   * - Placed cells
+     - 22,713
+     - 22,014
+   * - Clock tree cells
+     - 1,317 buf_8, 148 gates, 5 combiners
+     - 108 buf_8, 351 buf_4, 296 buf_2, 18 buf_1, 153 gates, 5 combiners
+   * - Power (sign-off)
+     - 13.76 mW
+     - 11.55 mW
+   * - Clock power (sign-off)
+     - 4.70 mW
+     - 2.54 mW
+   * - Mean ``clk`` latency, slow (sign-off)
+     - 2.310 ns
+     - 1.905 ns
+   * - Port skew
+     - 0.333 ns
+     - 0.369 ns
+   * - Clock-pin slew, typical
+     - 121.5 ps
+     - 129.0 ps
+   * - Setup, hold
+     - +0.258, +0.028 ns
+     - +0.921, +0.042 ns
+   * - IR drop, functional
+     - 0.036%
+     - 0.037%
+
+The scan shift simulation of the lane's six chains and its shift IR drop
+passed on the rebuilt lane. The mean late arrivals that the lane's views carry
+for the top are 1.859 ns for ``clk`` and 1.856, 1.742, 1.606, 2.011 and
+1.956 ns for ``scan_clk[0]`` to ``[4]``, against 2.433, 2.000, 1.627, 1.656,
+2.305 and 2.317 ns in release 1.1: ``scan_clk[1]`` arrives 0.115 ns later than
+before, the others earlier.

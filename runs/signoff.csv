@@ -3,20 +3,20 @@ iona_lane,bench_cycles,4091
 iona_lane,bench_random_nz_per_kcycle,3936
 iona_lane,bench_stream_end_ns,36840.3
 iona_lane,bench_stream_start_ns,19866.4
-iona_lane,cell_area_um2,436142
-iona_lane,core_area_um2,1.21111e+06
-iona_lane,die_area_um2,1.22995e+06
-iona_lane,excepted_endpoints,16732
+iona_lane,cell_area_um2,414921
+iona_lane,core_area_um2,1.17029e+06
+iona_lane,die_area_um2,1.18879e+06
+iona_lane,excepted_endpoints,16736
 iona_lane,exceptions,22
-iona_lane,hold_slack_ns,0.027618
+iona_lane,hold_slack_ns,0.042207
 iona_lane,max_delays_ns,44.2
 iona_lane,multicycles,5
 iona_lane,period_ns,8.47
-iona_lane,power_mw,13.7622
-iona_lane,setup_slack_ns,0.257698
+iona_lane,power_mw,11.553
+iona_lane,setup_slack_ns,0.921016
 iona_lane,synth_cells,18115
-iona_lane,timed_endpoints,28029
-iona_lane,wire_length_um,1.43457e+06
+iona_lane,timed_endpoints,28039
+iona_lane,wire_length_um,1.41127e+06
 iona_spmv,bench_cycles,4091
 iona_spmv,bench_random_nz_per_kcycle,3936
 iona_spmv,bench_stream_end_ns,36840.3

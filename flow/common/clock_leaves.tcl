@@ -12,6 +12,7 @@
 set ::leaf_fanout 8
 set ::leaf_master sg13g2_buf_2
 set block [ord::get_db_block]
+set ::leaf_span [expr {400 * [$block getDbUnitsPerMicron]}]
 set dbu [$block getDbUnitsPerMicron]
 
 # Split loads into groups by halving the longer side, sizes as even as the count allows
@@ -40,13 +41,32 @@ proc cluster_split { loads } {
   return [concat [cluster_split [lindex $halves 0]] [cluster_split [lindex $halves 1]]]
 }
 
+# Split loads into leaves of at most eight, halving any leaf that spans more than 400 um (width plus height)
+# One leaf of a lane's ungated cluster reached from 113 um east to 522 um west of its buffer, and its far flop saw
+# 154 ps of clock slew at the typical corner with an sg13g2_buf_8.
+proc leaf_groups { loads } {
+  set groups {}
+  foreach group [leaf_split $loads [expr {([llength $loads] + $::leaf_fanout - 1) / $::leaf_fanout}]] {
+    set xs [lmap load $group {lindex $load 0}]
+    set ys [lmap load $group {lindex $load 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if { $span > $::leaf_span && [llength $group] > 1 } {
+      foreach half [leaf_split $group 2] {
+        lappend groups {*}[leaf_groups $half]
+      }
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 # Put a buffer at the centre of each group of loads, and return the buffers
 proc leaf_insert { net loads prefix master } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set groups [expr {([llength $loads] + $::leaf_fanout - 1) / $::leaf_fanout}]
   set index 0
   set made {}
-  foreach members [leaf_split $loads $groups] {
+  foreach members [leaf_groups $loads] {
     set pins {}
     set x_sum 0
     set y_sum 0

@@ -162,6 +162,16 @@ input and passes only when the check fails:
 | `hold-buffer-area` | hold buffers against cell area at both levels |
 | `top-floorplan-check`, `lane-check` | partition row, orientations, channels, pin sides, utilization, chains |
 | `top-tm2-check` | TopMetal2 spacing of wide parallel lines |
+| `antenna-check` | antenna ratios in the top's merged GDS by the kit's deck with the stricter diode rule, over 200 listed, over 220 failed |
+
+`signoff` cannot see antenna ratios on nets that cross a lane's edge, because
+the lane's abstract carries no antenna values, and the kit's own deck passes
+most such nets. `antenna-check` stands in for that part of the antenna check.
+
+`make power-classes` splits sign-off's per-instance power of both levels into
+clock tree, flops, SRAMs, data buffers and logic, and `make clock-report`
+lists each clock's latency and clock-pin slew per mode and corner. Both read a
+sign-off run (`SIGNOFF_DIR`) and run at the end of `make signoff`.
 
 Make `build/` a link to a folder outside the checkout before long runs.
 
