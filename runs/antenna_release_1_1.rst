@@ -269,3 +269,41 @@ deck then passes. The next ``make signoff`` shows all three, in
 ``antenna-check`` and in sign-off's ``antenna`` check. The three top nets
 near 200 were left as they are. A ratio margin on the flow's own repair
 could bring them under 200.
+
+First build with the lane's gate areas
+--------------------------------------
+
+The top was built again on the rebuilt lane with ``lane_antenna.tcl`` in its
+flow (the head's flow at commit 5c17825, stage by stage). Global routing then
+saw the lane inputs: 180 violations, 179 jumpers and 17 diodes in its first
+round, 0 left after four. The repair stage's routing stopped, though: after
+three rounds of diodes, and again after five in a second try, one net stayed
+over on the modelled area (``FLW-0950``):
+
+::
+
+    Net: net21953
+      Pin:   u_lane2/ret_lane[12] (iona_lane)
+        Layer: Metal2
+          Cumulative area ratio:  210.25
+          Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+Each round put one more diode on the net, and the router joined it over
+Metal3 again, the cause found above. On the modelled gate area, which is 90%
+of the lane's, 210.25 is about 189 on the real one. ``make antenna-check`` on
+the merged GDS of the routed database before the repair stage passed::
+
+       ratio  layer            x um       y um  level    instance
+       217.6  Metal2        367.765   1427.048  top      u_extent_queue.u_memory.u_macro/.../RSC_IHPSG13_DFNQMX2IX1
+       210.5  Metal3        402.950    184.377  u_lane0  u_lane0/g_x[1].u_bank.u_sram.u_macro/.../RSC_IHPSG13_DFNQMX2IX1
+       200.1  Metal3       2088.740   1252.480  top      place22971 (sg13g2_buf_4, 3)
+       200.0  Metal3       3572.655   1104.720  top      sreq_addr[118]_reg (sg13g2_sdfrbpq_2, 2)
+    antenna_check: 4 cell inputs over their limit, 0 failures, worst ratio 217.6
+    ANTENNA PASS antenna_check
+
+No lane input is over 200 there, against eight in release 1.1. Two of the
+four are flops inside the kit's SRAMs, behind the top's and a lane's routes to
+the macros' pins. The repair stage's antenna rounds still need a move that does
+not depend on the router's choice of layer for a diode, such as jumpers on the
+pin's layer (``repair_antennas -jumper_only``), before the head's
+``make signoff`` can pass that stage.

@@ -159,6 +159,39 @@ follows the table.
      - 0
      - 0
      - 730,461 um2, 34,511 cells
+   * - lane, own clock leaves, release 1.1's outline (trial)
+     - routed, repaired, signoff equiv, structure, slack, clocks, electrical,
+       power
+     - +0.317
+     - 0
+     - +0.053
+     - 0
+     - not run
+     - 413,442 um2; clock-pin slew 200 ps failed; 11.87 mW
+   * - lane, own clock leaves, 258 core rows
+     - routed, repaired, whole signoff run (PASS)
+     - +0.921
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 414,921 um2, 56.07%; 11.55 mW
+   * - top, clock trees of ``sg13g2_buf_4`` and ``buf_8`` (trial)
+     - clock tree stage
+     - -0.70
+     - not read
+     - +0.10
+     - not run
+     - not run
+     - clock power at slow 9.5 mW against 19.1
+   * - top, planned trunk, with and without own leaves (trials)
+     - clock tree stage
+     - -1.03, -0.60
+     - not read
+     - -0.26, -0.14
+     - not run
+     - not run
+     - phases spread up to 1.80 and 1.67 ns; left out
 
 Records
 -------
@@ -188,3 +221,5 @@ Records
    power_baseline_1_1
    antenna_release_1_1
    top_units_1_1
+   lane_clock_leaves
+   top_clock_trials

@@ -78,5 +78,72 @@ The lane's leaves (A) cut the clock power no further than B at the top,
 because the top's gates drive registers spread along the strip: split into
 clusters of 300 um, its 112 gates became 356.
 
-Not done: no routed database of A or C was built. B's figures after routing
-and sign-off come from the build that follows this record.
+No routed database of A or C was built.
+
+Build with B on the rebuilt lane
+--------------------------------
+
+The top was then built with B, stage by stage, on the views of the first lane
+built on the new outline (``lane_clock_leaves.rst``), with the head's flow at
+commit 5c17825. Global and detailed routing ended with no overflow and no
+violations. The repair stage stopped in its routing on one antenna violation
+at a lane input (``antenna_release_1_1.rst``), so the figures below come from
+the routed database before that stage, with the nets renamed as that stage
+would (``eco_names.tcl``) so that sign-off's power check could read it. The
+repair stage's clock tune, which lines the phases and the lanes up on the
+extracted wires, and its timing repair did not run on it.
+
+Sign-off's power on the workload, split by ``make power-classes``:
+
+::
+
+    top    clock tree                                   2,143      15.21       43.3%
+    top    flops                                        5,483      11.38       32.4%
+    top    SRAMs                                        2          2.78        7.9%
+    top    data buffers                                 7,185      4.45        12.7%
+    top    logic and hold cells                         15,430     1.28        3.7%
+    top    total (own)                                  152,425    35.10       100.0%
+    top    partitions (lane power from the lane's run)  4          46.21
+    top    own and partitions                           152,429    81.31
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - B, before the repair stage
+     - Target
+   * - Top's own power
+     - 50.23 mW
+     - 35.10 mW
+     - at most 36 mW
+   * - Top's clock tree (by class)
+     - 30.06 mW
+     - 15.21 mW
+     - at most 15 mW
+   * - Block (top's sign-off figure)
+     - 105.28 mW
+     - 81.31 mW
+     - at most 87.2 mW
+   * - Clock-tree cells
+     - 2,482 buf_16, 180 buf_8, 123 buf_4, 112 gates
+     - 1,834 buf_8, 146 buf_4, 28 buf_16, 112 gates
+     -
+   * - Mean ``clk`` arrival, slow (sign-off's figure, midway between early
+       and late)
+     - 5.114 ns
+     - 4.402 ns
+     - 4.44 ns of late arrival (``doc/plan.rst``); the repair stage read
+       4.74 ns late on extracted wires
+   * - Clock-pin slew, typical
+     - 89.0 ps
+     - 110.8 ps
+     - at most 150 ps
+
+The same run failed slack (hold down to -0.737 ns in shift, setup -0.022 ns)
+and port skew in capture (0.817 ns at the slow corner on 59 of 5,387
+registers), which the repair stage's clock tune and repair address in the
+release flow; they were not run here. The top's clock tree misses its target
+by 0.21 mW in this first attempt, and the repair stage adds its clock-tune
+buffers to it.

@@ -26,6 +26,13 @@ that flow (commit 8726527, `runs/signoff_run_8726527.rst`) started the two
 levels' sign-off runs together, so that the top's run found no run of the
 lane's; `make signoff` now starts the top's run after the lane's.
 
+**Release 1.2, in progress at the head.** The clock trees of both levels are
+rebuilt for power, the lane's outline follows from the growth that the new
+tree leaves, and an own antenna check covers the nets across the lanes' edges.
+No clean `make signoff` of the head has run yet, so the head is not signed
+off. The figures of the release 1.2 section below come from stage-by-stage
+builds of the head's flow, each named there.
+
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
 change needs a reason from a report, a review or a failing test. Both levels
 are now built from the frozen RTL.
@@ -69,6 +76,55 @@ without one), and repair and the five clock trees add the rest. The top has
 about 5,480 flops against an estimate of 4,000, and its count includes the antenna
 diodes at the partition boundaries, the repeaters of the scan controls and the
 hold buffers.
+
+## Release 1.2 (in progress)
+
+Release 1.2 takes the clock-tree power that no report needs out of both
+levels and keeps every sign-off figure. Release 1.1's per-instance power
+(`runs/power_baseline_1_1.rst`) put 30.06 mW of the top's own 50.23 mW and
+4.66 mW of each lane's 13.76 mW into the clock trees.
+
+| Target | Release 1.1 | Head | Run |
+|---|---|---|---|
+| Lane power | 13.76 mW | 11.55 mW (at most 12.8) | lane's whole sign-off run, `runs/lane_clock_leaves.rst` |
+| Lane clock power (sign-off's figure) | 4.70 mW | 2.54 mW (at most 3.7) | same |
+| Lane clock-tree cells | 1,317 buf_8, 148 gates | 108 buf_8, 351 buf_4, 296 buf_2, 18 buf_1, 153 gates | same |
+| Lane mean `clk` latency, slow | 2.310 ns | 1.905 ns | same |
+| Lane utilization and outline | 55.93%, 1,209.60 x 1,016.82 um | 56.07%, 1,209.60 x 982.80 um | same |
+| Lane setup, hold | +0.258, +0.028 ns | +0.921, +0.042 ns | same |
+| Top die area | 7,849,018 um2 | 7,679,617 um2 (4,979.52 x 1,542.24 um) | top floorplan on the rebuilt lane |
+| Top clock tree (by class) | 30.06 mW | 15.21 mW (at most 15), before the repair stage | top built on the rebuilt lane, `runs/top_clock_trials.rst` |
+| Top own power, block power | 50.23 mW, 105.3 mW | 35.10 mW (at most 36), 81.31 mW (at most 87.2), before the repair stage | same |
+
+The lane builds the three stages next to its registers itself: each clock
+gate is split to at most 64 registers, drives a buffer at its side, and leaves
+of at most eight flops below it, and the tree builder buffers only the phase
+combiners' nets. A balance step then sizes the buffers for equal arrival and
+for clock-pin slew. The top keeps the tree builder's trees, built from
+`sg13g2_buf_4` and `sg13g2_buf_8` only, with a repeater every 300 um and leaf
+clusters up to 100 um across (`runs/top_clock_trials.rst`). The lane's
+outline rule now takes the 13.7% growth measured on the first lane routed with
+the new tree, and the lane is 34 um shorter.
+
+Open at the head:
+
+- No clean `make signoff` of the head has run, and the top has not passed a
+  whole sign-off run with the new trees.
+- The planned `clk` trunk from the pin to the lanes and combiners was tried
+  and left out: with it the tree builder no longer balanced the phase trees
+  (spread up to 1.67 ns, `runs/top_clock_trials.rst`).
+- The top's mean `clk` arrival target, the lane's latency plus the arrival at
+  the latest lane pin, is 4.44 ns; the repair stage read the top's registers
+  at 4.74 ns (`doc/plan.rst`, Clock trees).
+- The antennas across the lanes' edges: the top's flow now gives the lane's
+  inputs their gate area, so its repair sees them (`runs/antenna_release_1_1.rst`).
+  On the top built with it, `antenna-check` passed before the repair stage (no
+  lane input over 200, worst 217.6 inside an SRAM), but the repair stage's
+  routing stopped on one lane input that its diode rounds could not bring
+  under the modelled ratio (`FLW-0950`), so the head's `make signoff` stops
+  there until that stage repairs such nets another way.
+- The top's clock tree reads 15.21 mW against a target of 15 mW, on the routed
+  database before the repair stage.
 
 ## Release 1.1
 
