@@ -192,6 +192,15 @@ follows the table.
      - not run
      - not run
      - phases spread up to 1.80 and 1.67 ns; left out
+   * - top, trees of ``buf_4`` and ``buf_8``, on the rebuilt lane
+     - routed; repair stage stopped (one antenna net); signoff slack, clocks,
+       electrical and power before it
+     - -0.022
+     - not read
+     - -0.737 (shift)
+     - 0
+     - 0 (router)
+     - 81.31 mW block, 35.10 mW own, clock tree 15.21 mW
 
 Records
 -------
