@@ -501,7 +501,8 @@ commit 8726527, from that run's sign-off reports
 (``runs/signoff_run_8726527.rst``). Each figure is the mean
 arrival at the level's own registers after the level's clock pin, with the
 spread from the earliest to the latest register in brackets. For a lane the
-arrival counts from the lane's pins. The lane is unchanged since release 1.0.
+arrival counts from the lane's pins. These are release 1.1's trees; the
+rebuilt lane's are in ``runs/lane_clock_leaves.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -699,9 +700,10 @@ join their Metal4 supply pins.
 Top level
 ~~~~~~~~~
 
-The die is 4,979.52 by 1,576.26 um, derived from the lane's outline. Its width
+The die is 4,979.52 by 1,542.24 um (7,679,617 um2), derived from the lane's
+outline, and was 1,576.26 um high on release 1.1's taller lane. Its width
 is four lanes (4 x 1,209.60 um), three channels of 20.16 um (42 pitches) and
-two margins of 40.32 um (84 pitches). Its height is the lane (1,016.82 um),
+two margins of 40.32 um (84 pitches). Its height is the lane (982.80 um),
 the strip of 132 rows (498.96 um) and two margins of 30.24 um (8 rows). The
 margins hold the supply rails, and both are whole numbers of pitches and rows,
 so that every lane origin lies on both grids. ``flow/iona_spmv/floorplan.py``
