@@ -34,16 +34,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 repair_antennas -ratio_margin 10
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
-# Repair antennas until none is left, three rounds at most
-set rounds 0
-while { [check_antennas] > 0 && $rounds < 3 } {
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  incr rounds
-}
-if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0 } {
-  utl::error FLW 950 "Antenna violations remain after the ECO's repair"
-}
+# Repair antennas: diode rounds, then a buffer at a lane pin that they leave over the ratio (eco_antennas.tcl)
+source $::env(COMMON_DIR)/eco_antennas.tcl
+eco_antenna_repair $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(REPORTS_DIR)/eco_antennas.log ECO 950
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -76,16 +76,9 @@ puts "Touch-up: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_touchup_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_touchup_drc.rpt -verbose 1
 
-# Repair antennas until none is left, three rounds at most
-set rounds 0
-while { [check_antennas] > 0 && $rounds < 3 } {
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_touchup_drc.rpt -verbose 1
-  incr rounds
-}
-if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_touchup_antennas.log] > 0 } {
-  utl::error FLW 951 "Antenna violations remain after the touch-up"
-}
+# Repair antennas: diode rounds, then a buffer at a lane pin that they leave over the ratio (eco_antennas.tcl)
+source $::env(COMMON_DIR)/eco_antennas.tcl
+eco_antenna_repair $::env(REPORTS_DIR)/eco_touchup_drc.rpt $::env(REPORTS_DIR)/eco_touchup_antennas.log "touch-up" 951
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
