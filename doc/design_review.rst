@@ -198,10 +198,13 @@ listed in the models document.
        check passes whatever the top removes at the lanes' pins, and the
        kit's deck passes most such violations.
      - serious
-     - The diodes stay. The stricter deck runs on the merged GDS of release
-       1.1 and of the new build.
-     - ``make antenna-check`` in ``make signoff``, and its report for
-       release 1.1 (``runs/antenna_release_1_1.rst``)
+     - The diodes stay. The top's flow gives each lane input the gate area
+       behind it, less the lane's own wire, so that its repair sees the
+       pins. A lane pin that the repair stage's diode rounds leave over the
+       ratio gets a buffer beside it. The stricter deck runs on the merged
+       GDS of release 1.1 and of the new build.
+     - ``make antenna-check`` in ``make signoff``, and its reports for
+       release 1.1 and release 1.2 (``runs/antenna_release_1_1.rst``)
    * - 22
      - Delay in the clock to save hold cells costs more than it saves. The
        lane's 691 hold cells draw 0.17 mW in all, one clock buffer about

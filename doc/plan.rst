@@ -568,6 +568,17 @@ clock pin, as far as the paths from its registers allow. It then repairs hold
 with a margin of 0.05 ns, routes the block again and repairs antennas. Its
 database is the one that sign-off reads.
 
+The antenna repair runs diode rounds first: a diode beside each violating pin,
+then the detailed router again, three rounds at most. A lane input's pin lies
+on Metal2 at the lane's edge, and the router may join a new diode over Metal3,
+so the Metal2 run at the pin can stay over the ratio whatever the number of
+rounds. On the top built on the rebuilt lane, one such net stopped the stage
+after three and after five rounds. For a lane pin still over the ratio after
+the rounds, the stage puts an ``sg13g2_buf_2`` beside the pin, outside the
+lane, and routes both nets again (``flow/common/eco_antennas.tcl``). The long
+wire then ends on a top gate, which the diode rounds protect as any other, and
+the pin keeps a short wire. Any other violation that is left stops the stage.
+
 Sizing
 ------
 

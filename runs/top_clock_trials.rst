@@ -147,3 +147,35 @@ registers), which the repair stage's clock tune and repair address in the
 release flow; they were not run here. The top's clock tree misses its target
 by 0.21 mW in this first attempt, and the repair stage adds its clock-tune
 buffers to it.
+
+Leaf clusters of B
+------------------
+
+On the tree-stage database of the top built on the final lane views (the
+head's flow at commit fecddb2, ``build/`` of this machine), the timer's clock
+group at the slow corner, split by whether a cell drives a register or SRAM
+clock pin itself (a leaf) or only other tree cells (upper), reads:
+
+::
+
+    leaf  sg13g2_buf_8    1,181 cells  4.257 mW
+    leaf  sg13g2_buf_4       68 cells  0.349 mW
+    leaf  sg13g2_buf_2        5 cells  0.027 mW
+    upper sg13g2_buf_8      616 cells  4.052 mW
+    upper sg13g2_buf_4       68 cells  0.281 mW
+    upper sg13g2_slgcp_1    112 cells  0.263 mW
+    upper sg13g2_buf_16      31 cells  0.113 mW
+    upper others             13 cells  0.069 mW
+    total                 2,094 cells  9.411 mW
+
+The 1,254 leaves serve about 5,600 clock pins, 4.5 each against the
+fanout limit of 8. A leaf ``sg13g2_buf_4`` draws as much internal power as a
+``sg13g2_buf_8`` here (about 2.0 uW each at the slow corner), so smaller
+leaves save little, and fewer leaves would save about 1.9 uW for each one
+that goes. The same tree stage with leaf clusters of 150 um and 200 um
+across (``CTS_CLUSTER_DIAMETER``, each one run of the stage on the same placed
+database) gave 1,249 and 1,255 leaves, 9.48 and 9.76 mW, and setup -0.42 and
+-0.40 ns against B's figures, so the cluster diameter does not bound the
+leaves' fill. Each of the 112 clock gates gets a tree of its own, and the
+registers of one gate are spread along the strip, so most gates' last
+clusters are part-filled. These two runs did not go into the flow.
