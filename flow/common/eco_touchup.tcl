@@ -1,25 +1,42 @@
-# Setup touch-up on the routed database, routing only the nets that it changes
+# Setup and hold touch-up on the routed database, routing only the nets that it changes
 # The repair stage routes every net again after its repairs, and a net's routed capacitance then moves from its
 # first routing by up to half either way (p90 +22%, 554 of 9,422 nets over 20 fF up by a third or more in a
 # trial), so a path that the last repair left with +0.36 ns read -0.20 ns once routed again. This session reads the
 # parasitics that the routing session extracted from the same wires, so it times the block as sign-off does.
-# If setup is under ECO_TOUCHUP_MARGIN, it resizes and swaps pins on the failing paths (no new cells), legalizes
-# with every other cell locked, takes off the wires of the nets whose pins changed or moved, and routes those
-# again with the global router's incremental mode and the detailed router. Otherwise it leaves the database as
-# it is. It ends with the same extraction and report as the routing session.
+# If setup is under ECO_TOUCHUP_MARGIN or hold under ECO_TOUCHUP_HOLD_MARGIN (0.02 ns unless set), it resizes and
+# swaps pins on the failing setup paths, repairs hold, legalizes with every other cell locked, takes off the wires
+# of the nets whose pins changed or moved, and routes those again with the global router's incremental mode and
+# the detailed router. Otherwise it leaves the database as it is. It ends with the same extraction and report as
+# the routing session.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 source $::env(COMMON_DIR)/eco_parasitics.tcl
 eco_saved_parasitics
+
+# Port budgets on the final tree
+# The port constraints take as reference the register whose clock arrives nearest the mean (at_mean_arrival),
+# chosen when the constraints are read. The saved SDC keeps the register chosen at the tree stage, and sign-off,
+# which reads the constraints on the final database, chose others: on the top built on the rebuilt lane the
+# result outputs then read hold +0.04 ns here and -0.010 ns at sign-off's fast corner. Read the level's
+# constraints again (TOP_SDC, where the level has one) once the extracted parasitics are in.
+if { [info exists ::env(TOP_SDC)] } {
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
 set margin $::env(ECO_TOUCHUP_MARGIN)
+set hold_margin 0.02
+if { [info exists ::env(ECO_TOUCHUP_HOLD_MARGIN)] } {
+  set hold_margin $::env(ECO_TOUCHUP_HOLD_MARGIN)
+}
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if { $setup_before >= $margin } {
-  puts "Touch-up: setup [format %.3f $setup_before] ns is at or over the margin of $margin ns; the database stays as routed"
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if { $setup_before >= $margin && $hold_before >= $hold_margin } {
+  puts "Touch-up: setup [format %.3f $setup_before] ns and hold [format %.3f $hold_before] ns are at or over the margins of $margin and $hold_margin ns; the database stays as routed"
 } else {
 
 set block [ord::get_db_block]
@@ -40,7 +57,7 @@ estimate_parasitics -placement
 eco_saved_parasitics
 report_worst_slack -max
 repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin 0.0 -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -repair_tns 100 -verbose
 
 # Legalize the resized and new cells alone
 set moved {}
