@@ -565,8 +565,17 @@ of each level, on parasitics extracted from its wires (``make lane-eco`` and
 gates, so its enable path has less time than a register's. Where an enable
 still misses setup, that stage delays the gate's clock with buffers at its
 clock pin, as far as the paths from its registers allow. It then repairs hold
-with a margin of 0.05 ns, routes the block again and repairs antennas. Its
-database is the one that sign-off reads.
+with a margin of 0.05 ns, routes the block again and repairs antennas. At
+the top, up to two touch-ups follow on the routed database
+(``flow/common/eco_touchup.tcl``): each reads the parasitics extracted from
+the final wires and the port constraints again, and, where setup is under
+0.1 ns or hold under 0.02 ns, resizes, adds hold buffers and routes the
+changed nets again. The port constraints take as reference the register whose
+clock arrives nearest the mean, chosen when they are read, and sign-off reads
+them on the final database. Read with the references chosen at the tree
+stage, the result outputs of the top built on the rebuilt lane read hold
++0.04 ns in the touch-up and -0.010 ns at sign-off's fast corner; hence the
+second reading. The last database is the one that sign-off reads.
 
 The antenna repair runs diode rounds first: a diode beside each violating pin,
 then the detailed router again, three rounds at most. A lane input's pin lies
