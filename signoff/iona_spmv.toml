@@ -47,9 +47,9 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # Supply taps on TopMetal2, three on the north edge and three on the south edge of each rail
 [power]
 sources.VDD = [["TopMetal2", 829.92, 6.0], ["TopMetal2", 2489.76, 6.0], ["TopMetal2", 4149.60, 6.0],
-               ["TopMetal2", 829.92, 1570.26], ["TopMetal2", 2489.76, 1570.26], ["TopMetal2", 4149.60, 1570.26]]
+               ["TopMetal2", 829.92, 1536.24], ["TopMetal2", 2489.76, 1536.24], ["TopMetal2", 4149.60, 1536.24]]
 sources.VSS = [["TopMetal2", 829.92, 22.0], ["TopMetal2", 2489.76, 22.0], ["TopMetal2", 4149.60, 22.0],
-               ["TopMetal2", 829.92, 1554.26], ["TopMetal2", 2489.76, 1554.26], ["TopMetal2", 4149.60, 1554.26]]
+               ["TopMetal2", 829.92, 1520.24], ["TopMetal2", 2489.76, 1520.24], ["TopMetal2", 4149.60, 1520.24]]
 
 # Outputs and inputs that the interface fixes
 [[allow]]
