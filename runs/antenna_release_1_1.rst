@@ -303,7 +303,29 @@ the merged GDS of the routed database before the repair stage passed::
 
 No lane input is over 200 there, against eight in release 1.1. Two of the
 four are flops inside the kit's SRAMs, behind the top's and a lane's routes to
-the macros' pins. The repair stage's antenna rounds still need a move that does
-not depend on the router's choice of layer for a diode, such as jumpers on the
-pin's layer (``repair_antennas -jumper_only``), before the head's
-``make signoff`` can pass that stage.
+the macros' pins. The repair stage's antenna rounds then needed a move that does not depend on
+the router's choice of layer for a diode.
+
+The repair stage with the lane-pin buffer
+-----------------------------------------
+
+Commit fecddb2 adds that move (``flow/common/eco_antennas.tcl``): a lane pin
+that the diode rounds leave over the ratio gets an ``sg13g2_buf_2`` beside
+it, outside the lane, and both nets are routed again, so that the long wire
+ends on a top gate. Run alone on the routed top on ``u_lane2/ret_lane[12]``,
+it placed the buffer 48 um from the pin, routed both nets with no violation
+and left ``check_antennas`` at 0. In the builds that followed, on the final
+lane views, the diode rounds cleared every violation themselves (36 nets,
+then 2, then none), so the buffer was not used (``top_repair_1_2.rst``).
+
+``make antenna-check`` on the merged GDS of those builds passed. On run 2
+(commit fecddb2) one cell input was over 200, at 200.4. On run 3 (the head's
+touch-up, commit ded5aee)::
+
+       ratio  layer            x um       y um  level    instance (cell, transistors)  layer ratios
+       200.9  Metal4       1169.775   1119.840  top      sreq_value[42]_reg (sg13g2_sdfrbpq_2, 2)  Metal1=1.0 Metal2=1.8 Metal3=149.2 Metal4=49.0
+    antenna_check: 1 cell inputs over their limit, 0 failures, worst ratio 200.9
+    ANTENNA PASS antenna_check
+
+The deck took 17.4 minutes. No lane input is over 200; the one gate over it
+is a top register, under the 220 that may stand.

@@ -201,6 +201,22 @@ follows the table.
      - 0
      - 0 (router)
      - 81.31 mW block, 35.10 mW own, clock tree 15.21 mW
+   * - clean ``make signoff`` of fecddb2 (run 1 of ``top_repair_1_2``)
+     - both levels repaired; stopped in the hand-off IR analysis (stale taps)
+     - +0.08 (repair stage)
+     - not read
+     - +0.04 (repair stage)
+     - 0
+     - not run
+     - lane byte for byte as built in stages
+   * - top, head's touch-up (run 3 of ``top_repair_1_2``)
+     - sign-off: 29 checks passed, ``clocks`` failed; own phase spacing failed
+     - +0.108
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 653,376 um2; 80.98 mW block, 34.76 mW own, clock tree 14.83 mW
 
 Records
 -------
@@ -232,3 +248,4 @@ Records
    top_units_1_1
    lane_clock_leaves
    top_clock_trials
+   top_repair_1_2

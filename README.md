@@ -29,8 +29,9 @@ lane's; `make signoff` now starts the top's run after the lane's.
 **Release 1.2, in progress at the head.** The clock trees of both levels are
 rebuilt for power, the lane's outline follows from the growth that the new
 tree leaves, and an own antenna check covers the nets across the lanes' edges.
-No clean `make signoff` of the head has run yet, so the head is not signed
-off. The figures of the release 1.2 section below come from stage-by-stage
+The head is not signed off: its lane passes sign-off, its top fails the
+`clocks` check and the own phase-spacing check, for a cause that is found but
+not yet fixed (see the release 1.2 section below). The figures there come from
 builds of the head's flow, each named there.
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
@@ -89,12 +90,17 @@ levels and keeps every sign-off figure. Release 1.1's per-instance power
 | Lane power | 13.76 mW | 11.55 mW (at most 12.8) | lane's whole sign-off run, `runs/lane_clock_leaves.rst` |
 | Lane clock power (sign-off's figure) | 4.70 mW | 2.54 mW (at most 3.7) | same |
 | Lane clock-tree cells | 1,317 buf_8, 148 gates | 108 buf_8, 351 buf_4, 296 buf_2, 18 buf_1, 153 gates | same |
-| Lane mean `clk` latency, slow | 2.310 ns | 1.905 ns | same |
+| Lane mean `clk` arrival, slow, midway between early and late | 2.310 ns | 1.759 ns | same, `make clock-report` |
 | Lane utilization and outline | 55.93%, 1,209.60 x 1,016.82 um | 56.07%, 1,209.60 x 982.80 um | same |
 | Lane setup, hold | +0.258, +0.028 ns | +0.921, +0.042 ns | same |
 | Top die area | 7,849,018 um2 | 7,679,617 um2 (4,979.52 x 1,542.24 um) | top floorplan on the rebuilt lane |
-| Top clock tree (by class) | 30.06 mW | 15.21 mW (at most 15), before the repair stage | top built on the rebuilt lane, `runs/top_clock_trials.rst` |
-| Top own power, block power | 50.23 mW, 105.3 mW | 35.10 mW (at most 36), 81.31 mW (at most 87.2), before the repair stage | same |
+| Top clock tree (by class) | 30.06 mW | 14.83 mW (at most 15) | run 3 of `runs/top_repair_1_2.rst` |
+| Top own power, block power | 50.23 mW, 105.3 mW | 34.76 mW (at most 36), 80.98 mW (at most 87.2) | same |
+| Top mean `clk` arrival, slow, late | 5.11 ns | 4.289 ns (at most 4.44) | same |
+| Top setup, hold | +0.150, +0.015 ns | +0.108, +0.024 ns | same |
+| Top clock-pin slew, typical | 89.0 ps | 171.8 ps on 4 pins (at most 150) | same |
+| Top port skew, capture, slow | 0.315 ns | 1.209 ns on 265 registers (at most 0.5) | same |
+| Phase spacing, slow | 6.655 ns | 5.937 ns, phase 3 to 4 (at least 6.0) | same |
 
 The lane builds the three stages next to its registers itself: each clock
 gate is split to at most 64 registers, drives a buffer at its side, and leaves
@@ -106,25 +112,37 @@ clusters up to 100 um across (`runs/top_clock_trials.rst`). The lane's
 outline rule now takes the 13.7% growth measured on the first lane routed with
 the new tree, and the lane is 34 um shorter.
 
-Open at the head:
+Where the head stands (`runs/top_repair_1_2.rst`):
 
-- No clean `make signoff` of the head has run, and the top has not passed a
-  whole sign-off run with the new trees.
+- The lane passes sign-off whole (29 checks) with the new tree, and a clean
+  `make signoff` of commit fecddb2 rebuilt it byte for byte.
+- The top is not signed off. On the top built with the head's flow (run 3),
+  sign-off passed 29 checks, DRC and LVS among them, and failed `clocks`:
+  clock-pin slew 171.8 ps at the typical corner on 4 pins, and port skew in
+  capture 1.209 ns at the slow corner on 265 registers. The own
+  `phase-spacing` check fails with 5.937 ns from phase 3 to 4. Every other own
+  check passed, `antenna-check` (no lane input over 200) and flat timing
+  among them. The cause is found: the tree stage's step that feeds late leaf
+  buffers from an earlier point of their tree (`flow/iona_spmv/clock_leaves.tcl`)
+  hung 33 of its 59 moves on a clock gate's output, and one
+  `sg13g2_slgcp_1` that drives eight buffers across 300 um takes 1.17 ns,
+  which makes its registers late. The next build keeps those moves off the
+  gates and builds the top again from the tree stage.
+- Run 3 is not what `make` builds: its routing session read parasitics that
+  an earlier pass had left in the repair stage's folder. The top that
+  `make top-eco` builds at the head (run 4) is in the record as far as its
+  sign-off run went.
+- No clean `make signoff` of the head has passed. The clean run of fecddb2
+  stopped in the hand-off IR analysis on supply taps placed for release
+  1.1's die (fixed in ded5aee), and that commit's top failed sign-off on the
+  output ports' hold, which the touch-up now repairs (9022f02).
+- `runs/signoff.csv` keeps release 1.1's top figures, so the top's `record`
+  check compares with those until a top is signed off again.
 - The planned `clk` trunk from the pin to the lanes and combiners was tried
   and left out: with it the tree builder no longer balanced the phase trees
   (spread up to 1.67 ns, `runs/top_clock_trials.rst`).
-- The top's mean `clk` arrival target, the lane's latency plus the arrival at
-  the latest lane pin, is 4.44 ns; the repair stage read the top's registers
-  at 4.74 ns (`doc/plan.rst`, Clock trees).
-- The antennas across the lanes' edges: the top's flow now gives the lane's
-  inputs their gate area, so its repair sees them (`runs/antenna_release_1_1.rst`).
-  On the top built with it, `antenna-check` passed before the repair stage (no
-  lane input over 200, worst 217.6 inside an SRAM), but the repair stage's
-  routing stopped on one lane input that its diode rounds could not bring
-  under the modelled ratio (`FLW-0950`), so the head's `make signoff` stops
-  there until that stage repairs such nets another way.
-- The top's clock tree reads 15.21 mW against a target of 15 mW, on the routed
-  database before the repair stage.
+- The lane's `scan_clk1` arrives 1.742 ns late at the slow corner, 0.115 ns
+  later than in release 1.1; the other clocks arrive earlier.
 
 ## Release 1.1
 
