@@ -34,6 +34,13 @@ Runs
      - ``signoff run`` at commit ded5aee: every check passed but ``clocks``
        (DRC and record below); the own checks: all passed but
        ``phase-spacing``
+   * - 4
+     - ``make top-eco`` and ``make top-views`` in run 1's checkout, brought to
+       commit ded5aee, on run 1's routed top: the top that ``make`` builds at
+       that commit
+     - ``signoff run`` of the layout and timing checks (no DRC, no bench,
+       coverage or mutants): ``clocks`` failed as in run 3, ``lvs`` stopped
+       on the lane (below), the other 20 passed
 
 Run 1: the clean run of fecddb2
 -------------------------------
@@ -98,6 +105,34 @@ session, so its last setup repair and its diodes (55 and 2) differ from run
 1's (49 and 3), and its database is not the one that ``make top-eco`` of
 ded5aee builds. Its touch-up found setup +0.108 and hold +0.022 ns and left
 the database as routed.
+
+Run 4: the top that make builds
+-------------------------------
+
+Run 1's checkout was brought to commit ded5aee, whose flow differs from
+fecddb2's only in the touch-up, and ``make top-eco`` and ``make top-views``
+ran there on run 1's routed top. The touch-up repaired hold in its first round
+(36 nets routed again) and setup in its second (4 nets). ``signoff run
+--only`` with the layout and timing checks then gave::
+
+    PASS  slack        57 of 57 items passed, 575 s
+    ERROR lvs          11 of 12 items passed, 718 s
+        error inside/iona_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    FAIL  clocks       18 of 24 items passed, 781 s
+        fail slew/func/typ_1p20V_25C: 153.81 ps (at most 150), sreq_value[269]_reg/CLK; 4 of 5483 pins over
+        fail port_skew/capture/slow_1p08V_125C/clk: 1.3743 ns (at most 0.5), u_scatter_merge.line_index[133]_reg/CLK at 5.459, mean 4.085; 271 of 5387 port registers over
+        fail port_skew/capture/typ_1p20V_25C/clk: 0.86221 ns (at most 0.5), u_scatter_merge.line_index[133]_reg/CLK at 3.36, mean 2.498; 191 of 5387 port registers over
+        fail port_skew/capture/fast_1p32V_m40C/clk: 0.54599 ns (at most 0.5), u_scatter_merge.line_index[133]_reg/CLK at 2.155, mean 1.609; 7 of 5387 port registers over
+
+with setup +0.076 and hold +0.016 ns. Design, size, placement, structure,
+antenna, grid, crossings, equiv, power, macros, routing, ir, parasitics,
+electrical, corners, gatesim, exceptions, sdc and constrained passed. The
+``lvs`` error comes from how this run was set up: run 1's checkout had no
+sign-off run of its lane, so its ``build/signoff/iona_lane`` was linked to
+this checkout's, whose report names a lane GDS written by another build, and
+the check could not tie it to run 1's lane GDS (the same lane, rebuilt byte
+for byte in its abstract and netlist; the GDS files themselves were not
+compared). It says nothing of the layout.
 
 Sign-off of run 3
 -----------------
@@ -172,9 +207,46 @@ its moves went onto gates there was not read. Each chain added on a gate's
 output slows every register of the gate, the step's own goal is lost, and
 phase 3's latest registers end 5.937 ns before phase 4's earliest.
 
-The next build keeps those chains off a gate's output (they start below the
-gate's first buffer, or the gate's load is bounded), and the top is built
-again from the tree stage.
+The fix, judged at the tree stage
+---------------------------------
+
+The flow now keeps the moves off the gates: a late or far sink
+behind a gate is fed only from the gate's own buffers, never from its output
+(``chain_starts`` in ``flow/iona_spmv/clock_leaves.tcl``). The tree stage ran
+again with it on the same placed database (run 2's ``3_place.odb``), and both
+tree-stage databases were read the same way: the slow corner's ``clk``
+arrival at every register, on placement parasitics, with the level's
+constraints read again (a trial script, not part of the flow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree stage
+     - Before (runs 2 to 4)
+     - With ``chain_starts``
+   * - Late leaves moved; onto a gate's output
+     - 59; 33
+     - 27; 0
+   * - Register arrival: mean, earliest, latest
+     - 4.013, 3.721, 5.291 ns
+     - 3.971, 3.675, 4.352 ns
+   * - Registers over 0.5 ns after the mean
+     - 271
+     - 0
+   * - Clock gates over 0.5 ns from ``CLK`` to ``GCLK``; the slowest
+     - 5; 1.042 ns
+     - 0; 0.309 ns
+   * - Clock-tree cells, timer's clock power at the slow corner
+     - 2,094, 9.41 mW
+     - 2,064, 9.35 mW
+   * - Setup, hold at the tree stage
+     - -0.42, +0.06 ns
+     - -0.42, +0.06 ns
+
+At the tree stage, 271 registers over the mean by 0.5 ns matched the 265 to
+271 that sign-off later found in capture. The top has not been routed,
+repaired or signed off with the fix; that is the next build.
 
 Power and clocks of run 3
 -------------------------

@@ -93,6 +93,17 @@ proc tree_buffers { root } {
   return $buffers
 }
 
+# Points of a tree that may feed a moved sink or leaf: its buffers, and its root unless the root is a clock gate
+# A gate (sg13g2_slgcp_1, the kit's only one with a test enable) is a weak driver. Fed from the gates' outputs, 33
+# of 59 late leaves on the top built on the rebuilt lane made their gates take up to 1.17 ns, and every register
+# of those gates came out late (port skew 1.209 ns in capture at sign-off).
+proc chain_starts { root } {
+  if { [[$root getMaster] findMTerm GCLK] ne "NULL" } {
+    return [tree_buffers $root]
+  }
+  return [concat [list $root] [tree_buffers $root]]
+}
+
 # Loads on a net
 proc load_count { net } {
   llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -171,7 +182,7 @@ dict for {name sinks} $leaf_nets {
     set root [tree_root [$driver getInst]]
     set best ""
     set best_error 1.0
-    foreach start [concat [list $root] [tree_buffers $root]] {
+    foreach start [chain_starts $root] {
       set output [expr {[$start findITerm X] ne "NULL" ? [$start findITerm X] : [$start findITerm GCLK]}]
       if { $output eq "NULL" || [$output getNet] eq "NULL" || [load_count [$output getNet]] >= $fanout_limit } {
         continue
@@ -209,7 +220,8 @@ puts [format "Clock leaves: %d sinks moved to a nearer buffer, %d chained with %
 # their own under the memory, came out 0.62 ns after the mean in phase 4: their branch of the tree ends in a wire
 # buffer and a leaf buffer that drives the whole row. A leaf buffer whose registers arrive, on average, over
 # 0.3 ns after the mean takes its input instead from the buffer of its tree, or a chain from it, whose arrival
-# and chain bring the registers nearest the mean. Leaves behind a clock gate are left alone.
+# and chain bring the registers nearest the mean. Behind a clock gate, only the gate's buffers may feed it
+# (chain_starts).
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set late_limit 0.3e-9
@@ -241,7 +253,7 @@ dict for {name times} $late_leaves {
   set root [tree_root $leaf]
   set best ""
   set best_error 1.0
-  foreach start [concat [list $root] [tree_buffers $root]] {
+  foreach start [chain_starts $root] {
     if { [lsearch -exact $excluded $start] >= 0 } {
       continue
     }

@@ -116,7 +116,8 @@ Where the head stands (`runs/top_repair_1_2.rst`):
 
 - The lane passes sign-off whole (29 checks) with the new tree, and a clean
   `make signoff` of commit fecddb2 rebuilt it byte for byte.
-- The top is not signed off. On the top built with the head's flow (run 3),
+- The top is not signed off. On the top built with the flow of commit
+  ded5aee (run 3),
   sign-off passed 29 checks, DRC and LVS among them, and failed `clocks`:
   clock-pin slew 171.8 ps at the typical corner on 4 pins, and port skew in
   capture 1.209 ns at the slow corner on 265 registers. The own
@@ -126,12 +127,14 @@ Where the head stands (`runs/top_repair_1_2.rst`):
   buffers from an earlier point of their tree (`flow/iona_spmv/clock_leaves.tcl`)
   hung 33 of its 59 moves on a clock gate's output, and one
   `sg13g2_slgcp_1` that drives eight buffers across 300 um takes 1.17 ns,
-  which makes its registers late. The next build keeps those moves off the
-  gates and builds the top again from the tree stage.
+  which makes its registers late. The flow now keeps those moves off the
+  gates: at the tree stage no register is then over 0.5 ns after the mean,
+  against 271 before. The top has not been routed or signed off with that
+  change.
 - Run 3 is not what `make` builds: its routing session read parasitics that
   an earlier pass had left in the repair stage's folder. The top that
-  `make top-eco` builds at the head (run 4) is in the record as far as its
-  sign-off run went.
+  `make top-eco` builds at ded5aee (run 4) fails `clocks` the same way (port
+  skew 1.374 ns in capture) and passes slack (setup +0.076, hold +0.016 ns).
 - No clean `make signoff` of the head has passed. The clean run of fecddb2
   stopped in the hand-off IR analysis on supply taps placed for release
   1.1's die (fixed in ded5aee), and that commit's top failed sign-off on the
