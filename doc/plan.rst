@@ -484,6 +484,10 @@ not balanced by it at all. After the tree is built, the top's flow therefore:
 - moves sinks far from their leaf to a nearer leaf or a chain, feeds leaves
   whose registers arrive over 0.3 ns after the mean from an earlier buffer of
   their tree, and delays registers over 0.3 ns before the mean at their leaf.
+  Behind a clock gate, only the gate's own buffers may feed a moved sink or
+  leaf: fed from the gate's output, an ``sg13g2_slgcp_1`` drove eight
+  buffers across 300 um, took 1.17 ns, and made all its registers late
+  (``runs/top_repair_1_2.rst``).
 
 Those steps run on placement parasitics, which misjudge long wires against
 cells, so the repair stage runs the balance and the early-register delay once
