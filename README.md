@@ -29,10 +29,12 @@ lane's; `make signoff` now starts the top's run after the lane's.
 **Release 1.2, in progress at the head.** The clock trees of both levels are
 rebuilt for power, the lane's outline follows from the growth that the new
 tree leaves, and an own antenna check covers the nets across the lanes' edges.
-The head is not signed off: its lane passes sign-off, its top fails the
-`clocks` check and the own phase-spacing check, for a cause that is found but
-not yet fixed (see the release 1.2 section below). The figures there come from
-builds of the head's flow, each named there.
+The head is not signed off: its lane passes sign-off, and its top, built
+with the flow of commit ded5aee, failed the `clocks` check and the own
+phase-spacing check. The cause is found and the flow changed at the tree
+stage, where the late registers are gone, but the top has not been routed
+and signed off with that change (see the release 1.2 section below). The
+figures there come from builds of the flow, each named there.
 
 **RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
 change needs a reason from a report, a review or a failing test. Both levels
