@@ -245,8 +245,14 @@ constraints read again (a trial script, not part of the flow):
      - -0.42, +0.06 ns
 
 At the tree stage, 271 registers over the mean by 0.5 ns matched the 265 to
-271 that sign-off later found in capture. The top has not been routed,
-repaired or signed off with the fix; that is the next build.
+271 that sign-off later found in capture.
+
+The top was then built again from the tree stage with the fix (commit bd8cf59,
+in run 1's checkout, on run 1's placed database). Global routing ended with
+no overflow (Metal3 47.0%, Metal5 34.0% of their resources), and its timing
+repair left setup +0.011 ns and hold -0.017 ns at ``sreq_addr[39]_reg/SCD``,
+against +0.024 and +0.100 ns for the same stage of run 2. The repair stage
+and sign-off of that build had not run when this record was written.
 
 Power and clocks of run 3
 -------------------------
