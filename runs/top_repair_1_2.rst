@@ -251,8 +251,10 @@ The top was then built again from the tree stage with the fix (commit bd8cf59,
 in run 1's checkout, on run 1's placed database). Global routing ended with
 no overflow (Metal3 47.0%, Metal5 34.0% of their resources), and its timing
 repair left setup +0.011 ns and hold -0.017 ns at ``sreq_addr[39]_reg/SCD``,
-against +0.024 and +0.100 ns for the same stage of run 2. The repair stage
-and sign-off of that build had not run when this record was written.
+against +0.024 and +0.100 ns for the same stage of run 2. Detailed routing
+then ended with no violation (53 after its first pass) and 4,558,364 um of
+wire. The repair stage and sign-off of that build had not run when this
+record was written.
 
 Power and clocks of run 3
 -------------------------

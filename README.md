@@ -131,8 +131,9 @@ Where the head stands (`runs/top_repair_1_2.rst`):
   `sg13g2_slgcp_1` that drives eight buffers across 300 um takes 1.17 ns,
   which makes its registers late. The flow now keeps those moves off the
   gates: at the tree stage no register is then over 0.5 ns after the mean,
-  against 271 before, and the top built again with it routes globally with
-  no overflow; its repair stage and sign-off have not run yet.
+  against 271 before, and the top built again with it routes with no
+  overflow and no router violation; its repair stage and sign-off have not
+  run yet.
 - Run 3 is not what `make` builds: its routing session read parasitics that
   an earlier pass had left in the repair stage's folder. The top that
   `make top-eco` builds at ded5aee (run 4) fails `clocks` the same way (port
