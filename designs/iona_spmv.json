@@ -78,7 +78,9 @@
       "+test=hk_reset",
       "+test=reg_reset",
       "+test=both_reset",
-      "+test=random"
+      "+test=random",
+      "+test=empty_rows",
+      "+test=gather_reset"
     ]
   },
   "spec": "doc/interface.rst",

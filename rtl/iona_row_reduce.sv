@@ -11,7 +11,10 @@ module iona_row_reduce
   input  logic [3:0][3:0]        desc_mask,
   input  logic [3:0]             desc_last,
   input  logic                   desc_mac,
+  input  logic                   desc_run,
+  input  logic [15:0]            desc_run_rows,
   output logic                   desc_room,
+  output logic                   run_room,
 
   // partial sums from the lanes
   input  logic [LANES-1:0]       part_valid,
@@ -30,6 +33,7 @@ module iona_row_reduce
 
   localparam int DESC_DEPTH = 32;
   localparam int DESC_BITS  = $clog2(DESC_DEPTH);
+  localparam int RUN_DEPTH  = 4;
 
   // ------------------------------------------------------------------
   // Queue the descriptors, up to four a cycle
@@ -37,6 +41,7 @@ module iona_row_reduce
   logic [DESC_DEPTH-1:0][3:0] queue_mask;
   logic [DESC_DEPTH-1:0]      queue_last;
   logic [DESC_DEPTH-1:0]      queue_mac;
+  logic [DESC_DEPTH-1:0]      queue_run;
   logic [DESC_BITS-1:0]       write_pointer;
   logic [DESC_BITS-1:0]       read_pointer;
   logic [DESC_BITS:0]         queued;
@@ -45,14 +50,17 @@ module iona_row_reduce
   logic [3:0]                 head_mask;
   logic                       head_last;
   logic                       head_mac;
+  logic                       head_more;
+  logic [15:0]                head_rows;
   logic                       head_take;
   logic                       head_fill;
 
   // Leave room for the group in the front end's output register as well
   assign desc_room = queued + (DESC_BITS+1)'(head_valid) <= (DESC_BITS+1)'(DESC_DEPTH - 8);
 
-  // Keep the oldest descriptor in a register of its own
-  assign head_take = !head_valid || row_pop;
+  // Keep the oldest descriptor in a register of its own. A run of empty rows
+  // stays there until its last row is taken.
+  assign head_take = !head_valid || (row_pop && !head_more);
   assign head_fill = head_take && queued != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,12 +87,65 @@ module iona_row_reduce
         queue_mask[write_pointer + DESC_BITS'(j)] <= desc_mask[j];
         queue_last[write_pointer + DESC_BITS'(j)] <= desc_last[j];
         queue_mac[write_pointer + DESC_BITS'(j)]  <= desc_mac;
+        queue_run[write_pointer + DESC_BITS'(j)]  <= desc_run;
       end
     end
     if (head_fill) begin
       head_mask <= queue_mask[read_pointer];
       head_last <= queue_last[read_pointer];
       head_mac  <= queue_mac[read_pointer];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Queue the row counts of runs beside the descriptors
+
+  localparam int RUN_BITS = $clog2(RUN_DEPTH);
+
+  logic [RUN_DEPTH-1:0][15:0] run_rows;
+  logic [RUN_BITS-1:0]        run_write;
+  logic [RUN_BITS-1:0]        run_read;
+  logic [RUN_BITS:0]          runs_queued;
+  logic                       run_fill;
+
+  assign run_fill = head_fill && queue_run[read_pointer];
+
+  // Leave room for a run in the front end's output register as well
+  assign run_room = runs_queued + (RUN_BITS+1)'(desc_run) < (RUN_BITS+1)'(RUN_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_write   <= '0;
+      run_read    <= '0;
+      runs_queued <= '0;
+    end else begin
+      if (desc_run) begin
+        run_write <= run_write + 1'b1;
+      end
+      if (run_fill) begin
+        run_read <= run_read + 1'b1;
+      end
+      runs_queued <= runs_queued + (RUN_BITS+1)'(desc_run) - (RUN_BITS+1)'(run_fill);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_run) begin
+      run_rows[run_write] <= desc_run_rows;
+    end
+  end
+
+  // Count down the rows of the head descriptor after the current one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_more <= 1'b0;
+      head_rows <= 16'd0;
+    end else if (head_fill) begin
+      head_more <= run_fill && run_rows[run_read] != 16'd1;
+      head_rows <= run_fill ? run_rows[run_read] - 16'd1 : 16'd0;
+    end else if (row_pop && head_more) begin
+      head_more <= head_rows != 16'd1;
+      head_rows <= head_rows - 16'd1;
     end
   end
 
@@ -168,11 +229,11 @@ module iona_row_reduce
   assign row_pop = head_valid
                 && (head_mask & ~present) == 4'd0
                 && result_room
-                && (result_last_room || !head_last);
+                && (result_last_room || !head_last || head_more);
 
   assign lane_pop            = head_mask & {LANES{row_pop}};
   assign result_reserve      = row_pop;
-  assign result_reserve_last = row_pop && head_last;
+  assign result_reserve_last = row_pop && head_last && !head_more;
 
   // Add the partials in pairs
   logic [LANES-1:0][40:0] selected;
@@ -199,7 +260,7 @@ module iona_row_reduce
   always_ff @(posedge clk) begin
     if (row_pop) begin
       pair_mac  <= head_mac;
-      pair_last <= head_last;
+      pair_last <= head_last && !head_more;
       pair_low  <= selected[0] + selected[1];
       pair_high <= selected[2] + selected[3];
     end
@@ -230,9 +291,15 @@ module iona_row_reduce
     end
   end
 
-  // Check the descriptor queue bounds
+  // Check the descriptor and run queue bounds
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                    queued + (DESC_BITS+1)'(desc_count) <= (DESC_BITS+1)'(DESC_DEPTH))
     else $error("row descriptor queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                   runs_queued + (RUN_BITS+1)'(desc_run) <= (RUN_BITS+1)'(RUN_DEPTH))
+    else $error("run queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                   !desc_run || (desc_count == 3'd1 && desc_run_rows != 16'd0))
+    else $error("run descriptor without rows");
 
 endmodule

@@ -192,6 +192,9 @@ module iona_spmv
   logic [3:0][3:0]  desc_mask;
   logic [3:0]       desc_last;
   logic             desc_mac;
+  logic             desc_run;
+  logic [15:0]      desc_run_rows;
+  logic             run_room;
   logic             beat_valid;
   logic [2:0]       beat_op;
   logic [3:0]       beat_real;
@@ -226,10 +229,13 @@ module iona_spmv
     .ahead_length   (ahead_length),
     .ahead_pop      (ahead_pop),
     .desc_room      (desc_room),
+    .run_room       (run_room),
     .desc_count     (desc_count),
     .desc_mask      (desc_mask),
     .desc_last      (desc_last),
     .desc_mac       (desc_mac),
+    .desc_run       (desc_run),
+    .desc_run_rows  (desc_run_rows),
     .beat_valid     (beat_valid),
     .beat_op        (beat_op),
     .beat_real      (beat_real),
@@ -458,7 +464,10 @@ module iona_spmv
     .desc_mask           (desc_mask),
     .desc_last           (desc_last),
     .desc_mac            (desc_mac),
+    .desc_run            (desc_run),
+    .desc_run_rows       (desc_run_rows),
     .desc_room           (desc_room),
+    .run_room            (run_room),
     .part_valid          (part_valid),
     .part_data           (part_data),
     .part_credit         (part_credit),
@@ -741,8 +750,19 @@ module iona_spmv
   logic checks_on = 1'b0;
   always_ff @(posedge clk) if (!rst_core_n) checks_on <= 1'b1;
 
+  // Hold the check off until its five-edge history lies after the reset, since a
+  // core reset of the minimum length discards requests that are still in flight.
+  logic [2:0] reset_age;
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reset_age <= 3'd0;
+    end else if (reset_age != 3'd5) begin
+      reset_age <= reset_age + 3'd1;
+    end
+  end
+
   for (genvar b = 0; b < X_BANKS; b++) begin : g_round_trip
-    assert property (@(posedge clk) disable iff (!rst_core_n || !checks_on)
+    assert property (@(posedge clk) disable iff (!rst_core_n || !checks_on || reset_age != 3'd5)
                      $past(direct_gather[b], 5) |-> ret_valid[b]
                                                  && ret_tag[b] == $past(issue_tag, 5)
                                                  && ret_lane[b] == $past(direct_lane[b], 5))

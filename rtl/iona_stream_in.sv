@@ -29,10 +29,13 @@ module iona_stream_in
 
   // row descriptors, registered
   input  logic               desc_room,
+  input  logic               run_room,
   output logic [2:0]         desc_count,
   output logic [3:0][3:0]    desc_mask,
   output logic [3:0]         desc_last,
   output logic               desc_mac,
+  output logic               desc_run,
+  output logic [15:0]        desc_run_rows,
 
   // split beats, registered
   output logic               beat_valid,
@@ -474,6 +477,11 @@ module iona_stream_in
   logic       zero_row;
   logic       beat_step;
   logic       zero_step;
+  logic       run_step;
+  logic       run_ready;
+  logic       run_pending;
+  logic       run_last;
+  logic [15:0] run_rows;
   logic       tail_step;
   logic       beat_done;
   logic [1:0] stop_position;
@@ -484,9 +492,16 @@ module iona_stream_in
   assign zero_row   = rows_mode && !open_row && rows_above[0] && ahead_valid[0] && ahead_zero[0];
   assign beat_done  = !blocked;
 
-  assign beat_step = front_state == FRONT_BEATS && !zero_row && source_valid && split_free
+  // A MAC's empty rows in the stream add up to one run, which goes to the row
+  // reduction as a single descriptor once the next row is known. A descriptor for
+  // each empty row could fill the queue while its head waits on the beat that
+  // this splitter is still holding.
+  assign run_ready = !rows_above[0] || (ahead_valid[0] && !ahead_zero[0]);
+
+  assign beat_step = front_state == FRONT_BEATS && !zero_row && !run_pending && source_valid && split_free
                   && (desc_room || !needs_room);
-  assign zero_step = front_state == FRONT_BEATS && zero_row && (desc_room || !mac_mode);
+  assign zero_step = front_state == FRONT_BEATS && zero_row;
+  assign run_step  = front_state == FRONT_BEATS && run_pending && run_ready && desc_room && run_room;
   assign tail_step = front_state == FRONT_TAIL && rows_above[0] && ahead_valid[0]
                   && (desc_room || !mac_mode);
 
@@ -540,6 +555,9 @@ module iona_stream_in
       open_error     <= 1'b0;
       open_weight    <= 16'd0;
       open_mask      <= 4'd0;
+      run_pending    <= 1'b0;
+      run_last       <= 1'b0;
+      run_rows       <= 16'd0;
     end else if (op_start) begin
       operation   <= op_code;
       rows_mode   <= op_code == OP_MAC || op_code == OP_SCATTER;
@@ -553,6 +571,8 @@ module iona_stream_in
       open_row    <= 1'b0;
       open_length <= 4'd0;
       open_mask   <= 4'd0;
+      run_pending <= 1'b0;
+      run_rows    <= 16'd0;
       if (op_code == OP_DRAIN_Z || (stream_operation && op_count != 24'd0)) begin
         front_state <= FRONT_BEATS;
       end else if (op_code == OP_MAC || op_code == OP_SCATTER) begin
@@ -562,6 +582,16 @@ module iona_stream_in
       end
     end else begin
       rows_left <= rows_left - {13'd0, ahead_pop};
+
+      // Count the empty rows of a run
+      if (zero_step && mac_mode) begin
+        run_pending <= 1'b1;
+        run_last    <= rows_equal[1];
+        run_rows    <= run_rows + 16'd1;
+      end else if (run_step) begin
+        run_pending <= 1'b0;
+        run_rows    <= 16'd0;
+      end
 
       if (front_state == FRONT_TAIL && !rows_above[0]) begin
         front_state <= FRONT_DONE;
@@ -637,7 +667,10 @@ module iona_stream_in
     next_desc_count = 3'd0;
     next_desc_mask  = '0;
     next_desc_last  = '0;
-    if (zero_step || tail_step) begin
+    if (run_step) begin
+      next_desc_count   = 3'd1;
+      next_desc_last[0] = run_last;
+    end else if (tail_step) begin
       next_desc_count   = mac_mode ? 3'd1 : 3'd0;
       next_desc_last[0] = rows_equal[1];
     end else if (beat_step && mac_mode) begin
@@ -664,10 +697,19 @@ module iona_stream_in
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_run <= 1'b0;
+    end else begin
+      desc_run <= run_step;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    desc_mask <= next_desc_mask;
-    desc_last <= next_desc_last;
-    desc_mac  <= mac_mode;
+    desc_mask     <= next_desc_mask;
+    desc_last     <= next_desc_last;
+    desc_mac      <= mac_mode;
+    desc_run_rows <= run_rows;
   end
 
   // ------------------------------------------------------------------

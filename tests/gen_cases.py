@@ -258,12 +258,14 @@ class Case:
     def reset_off(self, core=False, housekeeping=False):
         self.command(RESET_OFF, 0, int(core) | (int(housekeeping) << 1))
 
-    def core_reset_during(self, operation, after, following=None, hk_too=False):
-        """Interrupt an operation sequence with resets once the counts in after are reached, then start following
-        during the reset and check it. Entries that the sequence could write become undefined."""
+    def core_reset_during(self, operation, after, following=None, hk_too=False, delay=0):
+        """Interrupt an operation sequence with resets delay cycles after the counts in after are reached, then start
+        following during the reset and check it. Entries that the sequence could write become undefined."""
         counts, _ = self.emit(*operation)
         self.release(*counts)
         self.trigger(**after)
+        if delay:
+            self.wait_clk(delay)
         self.reset_on(core=True, housekeeping=hk_too)
         x_written, z_written = IonaModel.written_entries(*operation)
         self.model.core_reset(x_written, z_written)
@@ -1095,6 +1097,65 @@ def core_reset():
     return case
 
 
+def empty_rows():
+    case = Case("empty_rows", 1313, 60000)
+    rng = case.rng
+    case.mode()
+    case.load_all_x()
+
+    def after(text, operation):
+        case.note(text)
+        case.segment(join(operation, gather_op([rng.randrange(X_ENTRIES) for _ in range(5)])))
+
+    # Each MAC puts two or more of its rows in one beat with empty rows between them
+    for empty in (26, 300):
+        rows = [[slot_word(0x4000, 1)]] + [[]] * empty + [[slot_word(0x2000, 2)]]
+        after(f"MAC with {empty} empty rows between two slots of one beat", mac_op(rows))
+    rows = []
+    for index in (5, 6, 7, 8):
+        rows += [[slot_word(case.random_value(), index)]] + [[]] * 8
+    after("MAC with three runs of eight empty rows between the four slots of one beat", mac_op(rows[:-8]))
+    rows = [[slot_word(case.random_value(), 9)], [slot_word(case.random_value(), 10)]] + [[]] * 700
+    rows += [[slot_word(case.random_value(), 11)], [slot_word(case.random_value(), 12)]]
+    after("MAC with 700 empty rows in the middle of a beat", mac_op(rows))
+    case.mode(100, 60, 0)
+    rows = [[slot_word(case.random_value(), 13)]] + [[]] * 120 + [[slot_word(case.random_value(), 14)]] * 3
+    after("MAC with 120 empty rows while the host port is slow", mac_op(rows))
+    case.mode()
+
+    case.note("MAC padded with 29 empty rows inside its only beat")
+    words = [operation_word(MAC, 4, 30)] + extent_words([(1, 0)])
+    slots = [slot_word(case.random_value(), index) for index in (20, 21, 22, 23)]
+    case.segment(join((words, beats_of(slots)), gather_op([24])))
+    case.reg_read(REG_ERROR, ERROR_EXTENT)
+    case.clear_errors()
+
+    case.note("random MAC rows with many empty ones")
+    for _ in range(3):
+        counts = [rng.choice((0, 0, 0, 0, 0, 1, 1, 2, 5)) for _ in range(rng.randint(40, 200))]
+        slots = case.random_slots(sum(counts))
+        case.segment(mac_op(rows_of(slots, counts)))
+    case.check_x()
+    case.end()
+    return case
+
+
+def gather_reset():
+    case = Case("gather_reset", 1414, 40000)
+    rng = case.rng
+    case.mode()
+    case.load_all_x()
+
+    case.note("core reset of the minimum length at each of the first cycles of a GATHER")
+    for delay in range(12):
+        traffic = gather_op([rng.randrange(X_ENTRIES) for _ in range(24)])
+        case.core_reset_during(traffic, {"beats": 1}, gather_op([rng.randrange(X_ENTRIES) for _ in range(5)]),
+                               delay=delay)
+    case.check_x("x keeps its entries across the core resets")
+    case.end()
+    return case
+
+
 def hk_reset():
     case = Case("hk_reset", 909, 40000)
     rng = case.rng
@@ -1307,7 +1368,7 @@ def random_mix():
 
 
 RUNS = [workload, random_mac, ops, extents, scatter, errors, registers, core_reset, hk_reset, reg_reset, both_reset,
-        random_mix]
+        random_mix, empty_rows, gather_reset]
 
 
 def main():
