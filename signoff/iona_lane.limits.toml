@@ -15,7 +15,10 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [power]
+# Sustained scatter-add alone: the window from the first to the last SCATTER beat of the workload run
 workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[timing.clock]]
 name = ["clk"]
