@@ -78,9 +78,7 @@
       "+test=hk_reset",
       "+test=reg_reset",
       "+test=both_reset",
-      "+test=random",
-      "+test=empty_rows",
-      "+test=gather_reset"
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,7 +10,7 @@ sram_v=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 files=$(python3 -c "import json, sys; d = json.load(open('designs/iona_spmv.json')); \
 print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in d['files']))" "$rtl")
 tests=${*:-$(python3 -c "import json; d = json.load(open('designs/iona_spmv.json')); \
-print(' '.join(p.split('=', 1)[1] for p in d['bench']['plusargs']))")}
+print(' '.join(p.split('=', 1)[1] for p in d['bench']['plusargs']))") empty_rows}
 
 # Build a bench with assertions, so that an assertion failure stops its run
 build() {

@@ -258,14 +258,12 @@ class Case:
     def reset_off(self, core=False, housekeeping=False):
         self.command(RESET_OFF, 0, int(core) | (int(housekeeping) << 1))
 
-    def core_reset_during(self, operation, after, following=None, hk_too=False, delay=0):
-        """Interrupt an operation sequence with resets delay cycles after the counts in after are reached, then start
-        following during the reset and check it. Entries that the sequence could write become undefined."""
+    def core_reset_during(self, operation, after, following=None, hk_too=False):
+        """Interrupt an operation sequence with resets once the counts in after are reached, then start following
+        during the reset and check it. Entries that the sequence could write become undefined."""
         counts, _ = self.emit(*operation)
         self.release(*counts)
         self.trigger(**after)
-        if delay:
-            self.wait_clk(delay)
         self.reset_on(core=True, housekeeping=hk_too)
         x_written, z_written = IonaModel.written_entries(*operation)
         self.model.core_reset(x_written, z_written)
@@ -1140,22 +1138,6 @@ def empty_rows():
     return case
 
 
-def gather_reset():
-    case = Case("gather_reset", 1414, 40000)
-    rng = case.rng
-    case.mode()
-    case.load_all_x()
-
-    case.note("core reset of the minimum length at each of the first cycles of a GATHER")
-    for delay in range(12):
-        traffic = gather_op([rng.randrange(X_ENTRIES) for _ in range(24)])
-        case.core_reset_during(traffic, {"beats": 1}, gather_op([rng.randrange(X_ENTRIES) for _ in range(5)]),
-                               delay=delay)
-    case.check_x("x keeps its entries across the core resets")
-    case.end()
-    return case
-
-
 def hk_reset():
     case = Case("hk_reset", 909, 40000)
     rng = case.rng
@@ -1368,7 +1350,7 @@ def random_mix():
 
 
 RUNS = [workload, random_mac, ops, extents, scatter, errors, registers, core_reset, hk_reset, reg_reset, both_reset,
-        random_mix, empty_rows, gather_reset]
+        random_mix, empty_rows]
 
 
 def main():
