@@ -203,8 +203,8 @@ Operation word:
      - ``01``
    * - 61:59
      - opcode
-     - 0 ``LOAD_X``, 1 ``GATHER``, 2 ``MAC``, 3 ``SCATTER``, 4 ``DRAIN_Z``;
-       5 to 7 drop the word and set ``ERROR.DECODE``
+     - 0 ``LOAD_X``, 1 ``GATHER``, 2 ``MAC``, 3 ``SCATTER``, 4 ``DRAIN_Z``.
+       5 to 7 are invalid (below).
    * - 58:56
      - reserved
      - ignored
@@ -260,18 +260,27 @@ Order of host words
 
 Each ``MAC`` or ``SCATTER`` word must be followed by exactly its R extents
 before the next operation word. An operation starts while its extents are
-still arriving, and it pops each extent as its nonzeros reach that row. The
-row-extent queue holds 256 extents, so with this order the host port never
-waits on an operation that cannot start. The unit enforces the order as
-follows.
+still arriving, and it pops each extent as its nonzeros reach that row.
 
+The operation queue holds eight words and the row-extent queue 256 extents,
+and the port holds one word of its own besides them. While no operation
+starts, the port takes nine operation words (``STATUS`` shows 8), or 257
+extents (258 in pair words), before ``host_ready`` stays low. The host port
+can therefore wait until earlier operations have taken their beats, so the
+nonzero stream must never wait on the host port.
+
+The unit enforces the order as follows.
+
+* A word with opcode 5 to 7 is dropped whole, even while extents are owed.
+  It sets only ``ERROR.DECODE``, and the extents that follow still go to the
+  ``MAC`` or ``SCATTER``.
 * An extent that arrives when no ``MAC`` or ``SCATTER`` is owed extents
   (after a ``LOAD_X``, ``GATHER`` or ``DRAIN_Z`` word, or after the R-th
   extent) is dropped and sets ``ERROR.EXTENT``.
-* An operation word that arrives while the previous ``MAC`` or ``SCATTER`` is
-  still owed extents makes the unit append the missing extents itself, each
-  with count 0 and weight 0, and sets ``ERROR.EXTENT``. The host port stalls
-  for one cycle per appended extent.
+* An operation word with opcode 0 to 4 that arrives while the previous
+  ``MAC`` or ``SCATTER`` is still owed extents makes the unit append the
+  missing extents itself, each with count 0 and weight 0, and sets
+  ``ERROR.EXTENT``. The host port stalls for one cycle per appended extent.
 
 Nonzero stream
 --------------
@@ -307,6 +316,10 @@ N-1 are ignored.
   ``nz_tlast``, and ``ERROR.COUNT`` is set.
 * If ``nz_tlast`` arrives before slot N-1, the operation ends its stream there
   and the missing slots count as dropped slots (below). ``ERROR.COUNT`` is set.
+  The missing slots still take time. A ``GATHER`` gives their zero results at
+  one a cycle and a ``SCATTER`` drops them at two a cycle, and ``STATUS``
+  shows busy until they are done. A ``SCATTER`` with N = 1,000,003 that ends
+  on its first beat keeps the unit busy for 500,141 cycles.
 
 ``nz_tready`` is low while no operation that uses the stream is active, and
 while the unit is in core reset.
@@ -391,9 +404,10 @@ no beat. Results of two operations never share a beat.
 Row extents
 ~~~~~~~~~~~
 
-An extent with count over 2,044 is an extent error. Its row still takes count
-slots, every one of them dropped, and its result is 0. Each lane then adds at
-most 511 products, which the 40-bit lane accumulator holds.
+An extent with count over 2,044 is an extent error, which sets
+``ERROR.EXTENT``. Its row still takes count slots, every one of them dropped,
+and its result is 0. Each lane then adds at most 511 products, which the
+40-bit lane accumulator holds.
 
 If the counts of an operation's R extents do not add up to N, ``ERROR.EXTENT``
 is set and the operation ends as follows.
@@ -435,8 +449,8 @@ the cycles from its first result beat to its last.
      - Every beat names four different z banks (index bits 1:0)
      - at least 0.8 beats per cycle
    * - ``SCATTER`` rate on one bank
-     - Every beat holds three different indices in one z bank and one index
-       in another bank
+     - Every beat holds three different indices in one z bank, the same bank
+       in every beat, and one index in another bank
      - at least 0.26 beats per cycle
    * - ``MAC`` rate
      - 8,192 nonzeros with indices drawn uniformly from 0 to 4,095 and row
@@ -452,21 +466,27 @@ the cycles from its first result beat to its last.
 The unit as built, with bank queues of 12 entries, takes 23 cycles for the
 latency and 18 for the turnaround. It runs at 1.0 and 0.29 beats per cycle in
 the two ``SCATTER`` cases and at 3.9 nonzeros per cycle in the ``MAC`` case.
-``DRAIN_Z`` and ``GATHER`` both give 2,048 results in 2,047 cycles. That is
-the peak of one result per cycle, which the row reduction and the result queue
-set, so a beat of two results leaves every other cycle. The latency,
-turnaround, first ``SCATTER`` bound and both result rates keep about 25% of
-margin over those figures. The ``MAC`` bound is the throughput target of the
-unit. A z bank takes one term per cycle, so three terms a beat in one bank
-allow at most 0.33 beats per cycle. The bank queue space limits the unit to
-0.29, and one entry less would cost about 12%, so that bound keeps only 10% of
-margin.
+``DRAIN_Z`` and ``GATHER`` both send their 1,024 result beats every other
+cycle, so the first and last are 2,046 cycles apart. That is the peak of one
+result per cycle, which the row reduction and the result queue set. The
+latency, turnaround, first ``SCATTER`` bound and both result rates keep about
+25% of margin over those figures. The ``MAC`` bound is the throughput target
+of the unit. A z bank takes one term per cycle, so three terms a beat in one
+bank allow at most 0.33 beats per cycle. The bank queue space limits the unit
+to 0.29, and one entry less would cost about 12%, so that bound keeps only 10%
+of margin.
+
+The host port takes an operation word every other cycle and an extent pair
+word every third cycle. A ``MAC`` whose rows hold one nonzero each is
+therefore held by its extents to two nonzeros in three cycles.
 
 Registers
 ---------
 
-Registers are 32 bits wide, at word addresses. Reads of an unmapped address
-return 0 and writes to it are ignored, with a normal acknowledge.
+Registers are 32 bits wide, at word addresses. An address that is not a
+multiple of 4 is unmapped. Reads of an unmapped address return 0 and writes to
+it are ignored, with a normal acknowledge. Bits that no field names read as 0,
+and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +548,10 @@ once the access is done, with ``reg_rdata`` valid for a read. You then lower
 ``reg_ack`` is low. For a write, ``reg_rdata`` is 0 unless the access ends with
 the error response.
 
-A core register is reached across the clock domains, so its access takes up
-to about eight ``hk_clk`` cycles. A housekeeping register answers within three.
+A core register is reached across the clock domains and answers within eight
+``hk_clk`` cycles. A housekeeping register answers within three. Both bounds
+count from the first ``hk_clk`` edge that samples ``reg_req`` high to the edge
+that raises ``reg_ack``.
 
 Resets
 ------
@@ -563,7 +585,8 @@ Core reset alone
 * Every operation, queued word, extent, beat and result is discarded.
   ``nz_tready``, ``host_ready`` and ``res_tvalid`` are low from the edge at
   which the reset takes effect until four ``clk`` edges after ``rst_n`` rises.
-  The first transfer can be made on the edge after they rise.
+  ``host_ready`` is high from that fourth edge, so a waiting host word is taken
+  on the fifth ``clk`` edge after ``rst_n`` rises.
 * x and z keep their entries, except entries that an operation interrupted by
   the reset was writing, which are undefined.
 * ``CONTROL``, ``ERROR``, ``DROPPED`` and ``OPS_DONE`` return to 0.

@@ -276,19 +276,27 @@ Decisions
 ---------
 
 The specification leaves these points open. The models assume the following,
-and the RTL must do the same.
+and the RTL does the same except where a point says otherwise.
 
-* Every lane takes the tag of every issued beat and retires it with a
-  ``lane_retire`` pulse, even when its slot is empty or dropped. Otherwise the
-  top's retire count for that lane stops and the window closes for good.
-* A slot reaches its lane's reorder buffer before any return of its beat can,
-  because the slot path has two edges and the shortest return six. The
-  model marks the entry waiting at issue. The slot path must never be made
-  longer than the return path.
+* A lane retires every slot that it receives with one ``lane_retire`` pulse,
+  dropped slots included, and the top counts each lane's slots that are not
+  yet retired. A lane gets no slot, and retires nothing, only in an
+  operation's last beat, and the next operation starts with every count at
+  zero. Counting slots rather than beats keeps such a beat from closing the
+  window for good. The message model gives every lane a slot in every beat
+  and counts beats, so it never issues a beat without a slot for some lane
+  and has no operation boundary. On the beats that it does issue, the two
+  rules agree.
+* A slot reaches its lane before any return of its beat can, because the
+  slot path has two edges and the shortest return six. The model marks the
+  entry waiting at issue, so it covers only that order. The RTL's reorder
+  buffer keeps each return by its tag and takes either order.
 * The row descriptor queue between the front end and the row reduction has
   no stated depth. The model holds issue while it lacks room for the rows
-  that a beat ends, and no deadlock results. The RTL must hold issue the same
-  way or size the queue for every row in flight.
+  that a beat ends, and no deadlock results. Every row of the model holds a
+  nonzero. The RTL holds issue the same way and sends a ``MAC``'s empty rows
+  as one run descriptor, so a beat that is still held never waits on more
+  than its own rows and runs.
 * A lane stops retiring while its partial FIFO is full. With that rule the
   partial credits never deadlock against the tag window.
 * The front end marks a lane's last slot of a row when it issues that slot,

@@ -64,9 +64,13 @@ Tags and flow control
 ~~~~~~~~~~~~~~~~~~~~~
 
 Beat number k of the unit carries tag k mod 32 to every lane. A lane retires
-its slots in tag order and pulses ``lane_retire`` once for each. The conflict
-unit issues beat k only when every lane has retired beat k-32, so a tag is
-never reused while in flight.
+its slots in tag order and pulses ``lane_retire`` once for each. It retires
+every slot that it receives, dropped ones included, and retires nothing for a
+beat that has no slot for it, which happens only in an operation's last beat.
+The conflict unit counts each lane's slots, adding those that a beat issues
+and subtracting the retire pulses, and issues a beat only while every lane's
+count is below 32. The next operation starts with every count at zero, so a
+tag is never reused while in flight.
 
 The top keeps an occupancy count for each of the twelve bank queues (eight x,
 four scatter). It adds the requests that a beat reserves when the beat issues
@@ -85,29 +89,45 @@ holds a receive FIFO of ``PART_CREDITS`` = 8 entries per lane. A lane starts
 with 8 credits after reset, spends one per ``part_valid``, and gets one back
 for each ``part_credit`` pulse.
 
+The front end tells the row reduction which lanes hold a part of each row
+with a row descriptor. Up to four descriptors a cycle enter a queue of 32,
+which takes a new group only while it holds at most 24. A ``MAC``'s empty rows
+between two rows with nonzeros go as one run descriptor, whose row count waits
+in a four-entry run queue beside the descriptors, and the row reduction gives
+a 0 result per cycle for each of its rows. A beat that the row splitter still
+holds therefore needs at most eight descriptors and three runs, and the queue
+always drains to room for them, because every row ahead of them belongs to a
+beat that has issued.
+
 Scatter terms
 ~~~~~~~~~~~~~
 
-A lane returns the term of each ``SCATTER`` slot at a fixed latency: the term
-leaves the lane's output register on the fourth ``clk`` edge after the edge
-at which the top's slot register launched the slot. The conflict unit decides
-the merge pattern and the scatter ranks at issue, from the indices alone, and
-reserves scatter queue space for the merged terms only. The top carries that
-decision in a delay line to meet the returning terms, adds terms that share an
-index, and broadcasts at most one request per index on the scatter request
-broadcast. An index with bit 11 set never reaches a bank, because its slot is
-dropped.
+A lane returns the term of each ``SCATTER`` slot that is not dropped at a
+fixed latency: the term leaves the lane's output register on the fourth
+``clk`` edge after the edge at which the top's slot register launched the
+slot. The conflict unit decides the merge pattern and the scatter ranks at
+issue, from the indices alone, and reserves scatter queue space for the merged
+terms only. The top carries that decision in a delay line to meet the
+returning terms, adds terms that share an index, and broadcasts at most one
+request per index on the scatter request broadcast. An index with bit 11 set
+never reaches a bank, because its slot is dropped.
 
 Operation boundaries
 ~~~~~~~~~~~~~~~~~~~~
 
 An operation starts only when every slot of the previous operation has been
 retired in every lane and the previous operation's scatter terms have all been
-written. A lane retires a ``MAC`` or ``GATHER`` slot after its product or value
-has left the accumulator stage, so that its partial sum is in the partial FIFO
-before the next operation can push anything there. It retires a ``SCATTER``
-slot when the term leaves the lane, and a ``LOAD_X`` or ``DRAIN_Z`` slot on
-arrival.
+written. A lane retires a ``MAC`` or ``GATHER`` slot after its product or
+value has left the accumulator stage, so that its partial sum is in the
+partial FIFO before the next operation can push anything there. It retires a
+``SCATTER`` slot when the term leaves the lane, and a ``LOAD_X`` or
+``DRAIN_Z`` slot on arrival.
+
+After a ``DRAIN_Z``, every scatter queue is also empty. A lane's partial FIFO
+takes drained values and partial sums in the order in which their space is
+reserved, so a ``GATHER`` or ``MAC`` slot that reached a lane while drains
+still waited in its scatter queue would send its sums ahead of the drained
+values.
 
 Latencies
 ---------
@@ -310,11 +330,13 @@ packed with slot or bank 0 in the low bits.
    * - ``slot_row_end``
      - in
      - 1
-     - this lane's last slot of its row
+     - this lane's last slot of its row, and high on every ``GATHER`` slot
    * - ``slot_drop``
      - in
      - 1
-     - the slot is dropped
+     - the slot is dropped, and gives a value of 0 for a ``GATHER`` or
+       ``MAC`` slot and no term (``term_valid`` stays low) for a ``SCATTER``
+       slot
    * - ``part_credit``
      - in
      - 1
@@ -363,6 +385,21 @@ packed with slot or bank 0 in the low bits.
      - out
      - 17
      - rounded term
+
+Besides the tag window, the occupancy counts and the operation boundaries
+above, the lane relies on the top's timing only as follows. Any other timing
+of its inputs is free.
+
+* The x returns and scatter requests of a beat need no spacing from the
+  beat's slot and may reach the lane before it, because the reorder buffer
+  keeps each return by its tag.
+* A bank queue entry is free from the edge at which the lane raises
+  ``xq_pop`` or ``sq_pop``, so the top may count it free on the first edge
+  that samples the pulse.
+* ``part_credit`` may be high as early as the cycle in which the
+  ``part_valid`` that it answers is high.
+* The top gives the first beat after a reset tag 0, but the lane takes any
+  tag there, because the reset clears its reorder buffer.
 
 Memories
 --------
