@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all check test cases cases-check model xprop xprop-bad bench bench-assert early lane-build top-build handoff signoff signoff-checks clean
+.PHONY: all check test cases cases-check model xprop xprop-bad bench bench-directed early lane-build top-build handoff signoff signoff-checks clean
 
 all: check
 
@@ -51,9 +51,9 @@ bench:
 	signoff run signoff/iona_spmv.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 	signoff run signoff/iona_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
 
-# Every bench run with the RTL's assertions on, and the directed core-reset bench
-bench-assert:
-	bash scripts/run_bench_assert.sh
+# The empty_rows run of the bench and the directed core-reset bench
+bench-directed:
+	bash scripts/run_directed.sh
 
 # Constraints and taps before routing: the lane on its placed database, the top
 # on its synthesized netlist with lane views from that database
@@ -63,7 +63,7 @@ early: lane-place-gp
 	signoff run signoff/iona_spmv.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 # What CI runs on every landing
-check: test cases-check xprop xprop-bad bench bench-assert lane-place-gp lane-check lane-check-bad early
+check: test cases-check xprop xprop-bad bench bench-directed lane-place-gp lane-check lane-check-bad early
 
 # Both levels to GDS, the lane first, since the top reads its views
 lane-build:

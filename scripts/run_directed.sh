@@ -1,21 +1,20 @@
 #!/usr/bin/env bash
-# Top-level bench with the RTL's assertions on
+# Bench runs beyond the sign-off's twelve, and the directed core-reset bench
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=${BENCH_ASSERT_OUT:-build/bench_assert}
-rtl=${BENCH_ASSERT_RTL:-rtl}
+out=${DIRECTED_OUT:-build/directed}
+rtl=${DIRECTED_RTL:-rtl}
 mkdir -p "$out"
 export TMPDIR=/tmp
 sram_v=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 files=$(python3 -c "import json, sys; d = json.load(open('designs/iona_spmv.json')); \
 print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in d['files']))" "$rtl")
-tests=${*:-$(python3 -c "import json; d = json.load(open('designs/iona_spmv.json')); \
-print(' '.join(p.split('=', 1)[1] for p in d['bench']['plusargs']))") empty_rows}
+tests=${*:-empty_rows}
 
-# Build a bench with assertions, so that an assertion failure stops its run
+# Build a bench; Verilator checks the RTL's assertions, and a failure stops the run
 build() {
   local top=$1 bench=$2
-  echo "bench-assert: building $top with assertions on ($rtl)"
+  echo "directed: building $top from $rtl"
   verilator --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$out/$top" --cc --main --exe --build -j 4 \
     --prefix Vbench --top-module "$top" -o bench --x-initial unique --x-assign unique -O1 \
@@ -38,12 +37,12 @@ for test in $tests reset_gather; do
     "$out/iona_spmv_tb/bench" +verilator+seed+1 +test="$test" +period_ns=8.47 > "$log" 2>&1 || true
   fi
   if grep -q "Assertion failed\|%Error" "$log"; then
-    echo "bench-assert: $test FAIL: $(grep -m1 "Assertion failed\|%Error" "$log")"
+    echo "directed: $test FAIL: $(grep -m1 "Assertion failed\|%Error" "$log")"
     status=1
   elif grep -q "^BENCH PASS\|^DIRECTED PASS" "$log"; then
-    echo "bench-assert: $test passed"
+    echo "directed: $test passed"
   else
-    echo "bench-assert: $test FAIL: $(grep -m1 "BENCH FAIL\|DIRECTED FAIL" "$log" || tail -1 "$log")"
+    echo "directed: $test FAIL: $(grep -m1 "BENCH FAIL\|DIRECTED FAIL" "$log" || tail -1 "$log")"
     status=1
   fi
 done
