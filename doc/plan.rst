@@ -95,7 +95,7 @@ which takes a new group only while it holds at most 24. A ``MAC``'s empty rows
 between two rows with nonzeros go as one run descriptor, whose row count waits
 in a four-entry run queue beside the descriptors, and the row reduction gives
 a 0 result per cycle for each of its rows. A beat that the row splitter still
-holds therefore needs at most eight descriptors and three runs, and the queue
+holds therefore needs at most four row descriptors and three runs, and the queue
 always drains to room for them, because every row ahead of them belongs to a
 beat that has issued.
 
