@@ -53,6 +53,27 @@ Bench runs
    * - ``test=random``
      - random operations with errors
 
+The sign-off command runs at most twelve bench runs, so ``make
+bench-directed`` builds the same bench with Verilator and runs two more, as
+``make check`` does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``test=empty_rows``
+     - ``MAC`` operations with 26, 300 and 700 empty rows between slots of one
+       beat, three runs of eight between the four slots of a beat, 120 with a
+       slow host port, a ``MAC`` padded with 29 empty rows inside its only
+       beat, and random rows of which more than half are empty
+   * - ``reset_gather``
+     - a directed bench (``tests/directed/iona_reset_gather_tb.sv``) that
+       resets the core for exactly four ``clk`` cycles at each of the first 16
+       cycles after a ``GATHER``'s first beat, and checks a ``GATHER`` after
+       each reset
+
 The concurrent assertions in the RTL run in every bench run, except during
 the scan session below. They cover the gather round trip (edges 0 to 5 at the
 top, 6 to 7 in the lane), the scatter read-add-write (at most five edges from
