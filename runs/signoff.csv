@@ -12,7 +12,7 @@ iona_lane,hold_slack_ns,0.042207
 iona_lane,max_delays_ns,44.2
 iona_lane,multicycles,5
 iona_lane,period_ns,8.47
-iona_lane,power_mw,11.553
+iona_lane,power_mw,23.8991
 iona_lane,setup_slack_ns,0.921016
 iona_lane,synth_cells,18115
 iona_lane,timed_endpoints,28039
