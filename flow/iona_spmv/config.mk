@@ -70,12 +70,6 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 # The flow unsets SDC_FILE by then, so the hook finds it under TOP_SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
-# Trees of sg13g2_buf_4 and sg13g2_buf_8 with a repeater every 300 um and leaf clusters up to 100 um across, in
-# place of sg13g2_buf_16 every 100 um and clusters of 50 um, the builder's defaults: at the tree stage the timer's
-# clock power at the slow corner fell from 19.1 to 9.5 mW with the same slack.
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
-export CTS_BUF_DISTANCE = 300
-export CTS_CLUSTER_DIAMETER = 100
 
 # Timing repair
 # Repair setup with some margin after the tree, since global routing costs the strip's long nets more.

@@ -15,7 +15,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-source $::env(COMMON_DIR)/clock_balance.tcl
 source $::env(COMMON_DIR)/clock_fanout.tcl
 source $::env(TOP_DIR)/phase_balance.tcl
 source $::env(TOP_DIR)/clock_leaves.tcl
