@@ -217,6 +217,30 @@ follows the table.
      - 0
      - 0
      - 653,376 um2; 80.98 mW block, 34.76 mW own, clock tree 14.83 mW
+   * - lane, rebuilt from an empty ``build/`` (run 1 of ``repair_layout``)
+     - routed, GDS, signoff PASS
+     - +0.921
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 414,921 um2, 56.07%; 23.90 mW on the ``SCATTER`` window
+   * - top, repaired RTL, trees of ``buf_4`` and ``buf_8`` (run 2)
+     - global route (stopped in detailed routing)
+     - +0.03 (global route)
+     - 0
+     - met after repair
+     - 0
+     - not run
+     - 206 of 5,550 registers over 0.5 ns from the mean in capture
+   * - top, repaired RTL, release 1.1's tree settings (run 3)
+     - routed, GDS, sign-off: 29 checks passed, ``slack`` failed (shift hold)
+     - +0.092
+     - 0
+     - +0.027 (func), -0.010 (shift, fast)
+     - 0
+     - 0
+     - 759,769 um2, 35,988 cells; 174.0 mW block on the ``SCATTER`` window
 
 Records
 -------
@@ -249,3 +273,5 @@ Records
    lane_clock_leaves
    top_clock_trials
    top_repair_1_2
+   mac_empty_rows
+   repair_layout
