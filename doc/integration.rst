@@ -2,18 +2,20 @@ Integration notes
 =================
 
 Iona-SPMV is delivered as one hard block, ``iona_spmv``, 4,979.52 by
-1,576.26 um, that contains four copies of the hardened lane partition
+1,542.24 um, that contains four copies of the hardened lane partition
 ``iona_lane`` and two SRAMs of its own. The block has no pads. This document
 gives what your chip must provide around it. The behaviour at the ports is
 specified in the interface document.
 
-This note describes release 1.1 (commit 071d956). Both levels are signed
-off: the lane partition and the top pass their whole ``signoff`` runs (SIGNOFF
-PASS), and every check of the project's own passes. The outline, the rails and
-taps, the IR drop, the scan protocol's budgets, the clock latency and skew,
-the port slacks and the closing figures come from the release run, one
-``make signoff`` from a clean checkout (``runs/release_1_1.rst``). What was
-not checked is listed at the end.
+This note describes the block at commit 821da4a, laid out as
+``runs/repair_layout.rst`` records. It is not signed off. The lane partition
+passes its whole ``signoff`` run (SIGNOFF PASS). The top passes every check of
+its whole run but one hold path in shift, which misses by 0.010 ns at the fast
+corner, and the phase spacing in shift is 5.798 ns against the 6 ns asked
+for. Both are listed under Open items at the end. The outline, the rails and
+taps, the IR drop, the clock latency and skew, the port slacks and the closing
+figures come from those runs and from the project's own checks on the same
+databases. What was not checked is listed at the end.
 
 Outline and pins
 ----------------
@@ -98,16 +100,16 @@ the block at these six points of each rail.
      - 12.32 to 4,967.20 um
    * - ``VSS``
      - north
-     - 1,549.26 to 1,559.26 um
+     - 1,515.24 to 1,525.24 um
      - 12.32 to 4,967.20 um
    * - ``VDD``
      - north
-     - 1,565.26 to 1,575.26 um
+     - 1,531.24 to 1,541.24 um
      - 12.32 to 4,967.20 um
 
 The rail positions follow from the taps that ``flow/iona_spmv/rails.tcl``
-printed for the rebuilt top's floorplan (centres at y = 6.00, 22.00, 1,554.26
-and 1,570.26 um). In the LEF the supply pins are the straps only. The rails and
+printed for the top's floorplan (centres at y = 6.00, 22.00, 1,520.24 and
+1,536.24 um). In the LEF the supply pins are the straps only. The rails and
 their taps lie under the TopMetal2 obstruction, so you connect to them by the
 coordinates above.
 
@@ -128,18 +130,19 @@ run (``test=workload``), and sign-off checks it at the run's own power against
      - Shift, measured
    * - lane
      - 7.5 mV
-     - 0.43 mV at 13.76 mW
-     - 0.30 mV (``VSS``) at 14.18 mW
+     - 1.14 mV at 23.90 mW
+     - 0.23 mV (``VSS``) at 12.10 mW
    * - top
      - 16.5 mV
-     - 6.22 mV (``VSS``) at 105.3 mW
-     - 5.30 mV (``VSS``) at 90.94 mW
+     - 10.57 mV (``VSS``) at 174.0 mW
+     - 4.85 mV (``VSS``) at 84.32 mW
 
-The functional figures are from the sign-off runs of both levels, and the
+The functional figures are from the sign-off runs of both levels, with power
+taken over the workload run's ``SCATTER`` beats (19,866 to 36,840 ns), and the
 shift figures from ``make shift-ir-lane`` and ``shift-ir-top``. Scaled to 1.25
-times the power, the functional drops are 0.54 mV and 7.78 mV, so the block
-uses 8.32 mV of the 24 mV in the functional case and 5.60 mV in shift. The
-105.3 mW of the top includes its four lanes, about 88 mA from each rail. These
+times the power, the functional drops are 1.43 mV and 13.21 mV, so the block
+uses 14.64 mV of the 24 mV in the functional case and 5.08 mV in shift. The
+174.0 mW of the top includes its four lanes, about 145 mA from each rail. These
 power and drop figures are estimates. They come from a simulation without
 cell delays at the typical corner, so glitch power is left out, the SRAMs'
 power comes from their typical Liberty tables, and the SRAMs' current is
@@ -175,7 +178,8 @@ balanced against that mean.
 
 ``clk`` and ``hk_clk`` are timed in functional and capture mode, and the
 trees are the same in both. The figures below cover the top's registers in
-the release's sign-off run, which include every register behind a port.
+its sign-off run (``make clock-report``), which include every register behind
+a port.
 
 .. list-table::
    :header-rows: 1
@@ -186,26 +190,28 @@ the release's sign-off run, which include every register behind a port.
      - Mean arrival (earliest, latest), slow
      - Mean arrival (earliest, latest), fast
    * - ``clk``
-     - 5,387
-     - 5.114 ns (4.798, 5.402)
-     - 2.210 ns (2.047, 2.355)
+     - 5,542
+     - 5.096 ns (4.659, 5.512)
+     - 2.208 ns (2.048, 2.363)
    * - ``hk_clk``
      - 96
-     - 3.995 ns (3.942, 4.045)
-     - 1.766 ns (1.740, 1.786)
+     - 4.171 ns (4.122, 4.223)
+     - 1.836 ns (1.809, 1.859)
 
 The lanes' registers are balanced against the top's through the lanes'
 timing views. In functional mode every register on a ``clk`` port path lies
-within 0.299 ns of the mean at the slow corner (the specification's limit is
+within 0.328 ns of the mean at the slow corner (the specification's limit is
 0.5 ns). In capture every scan flop takes ``scan_en``, so every register is a
-port register, and all 5,387 lie within 0.315 ns of the mean. The ``hk_clk``
-port registers lie within 0.053 ns. In shift the port registers of
-``scan_clk[0]`` lie within 0.421 ns of their mean (limit 1.2 ns), those of the
-phase ``scan_clk[4]`` within 0.078 ns; the other phases have no port registers in shift.
+port register, and all 5,542 lie within 0.416 ns of the mean. The ``hk_clk``
+port registers lie within 0.050 ns. In shift the port registers of
+``scan_clk[0]`` lie within 0.547 ns of their mean (limit 1.2 ns), those of the
+phase ``scan_clk[4]`` within 0.244 ns; the other phases have no port registers
+in shift. Sign-off takes the mean midway between the early and late arrivals,
+4.852 ns for ``clk`` at the slow corner.
 
 In shift each phase reaches every register of the block (top and lanes)
 within the window below after its own edge at the pin. These figures are from
-``make phase-spacing`` in the release run, in one timer session with both
+``make phase-spacing`` on the same databases, in one timer session with both
 levels' netlists and parasitics and with the derates applied.
 
 .. list-table::
@@ -216,20 +222,20 @@ levels' netlists and parasitics and with the derates applied.
      - Window at the registers, slow
      - Window at the registers, fast
    * - ``scan_clk[0]``
-     - 3.474 to 4.712 ns
-     - 1.399 to 2.051 ns
+     - 3.338 to 4.666 ns
+     - 1.352 to 2.026 ns
    * - ``scan_clk[1]``
-     - 3.367 to 4.343 ns
-     - 1.378 to 1.804 ns
+     - 3.459 to 4.501 ns
+     - 1.419 to 1.881 ns
    * - ``scan_clk[2]``
-     - 3.333 to 4.191 ns
-     - 1.396 to 1.732 ns
+     - 3.159 to 4.077 ns
+     - 1.279 to 1.742 ns
    * - ``scan_clk[3]``
-     - 3.259 to 4.199 ns
-     - 1.360 to 1.778 ns
+     - 4.137 to 5.206 ns
+     - 1.736 to 2.235 ns
    * - ``scan_clk[4]``
-     - 3.262 to 4.166 ns
-     - 1.333 to 1.703 ns
+     - 3.004 to 3.990 ns
+     - 1.211 to 1.666 ns
 
 The timing views of the block (Liberty) carry the arcs of every mode with the
 test controls left free. Set ``scan_mode``, ``scan_en`` and the clocks by case
@@ -338,8 +344,8 @@ with the rest of the cycle.
      - 16.0 ns, with three cycles for setup
      - capture
 
-In the release's sign-off runs every port path meets its budget in every mode
-at every corner. The table gives the least slack of the paths from an input
+In the sign-off runs every port path meets its budget in every mode at every
+corner. The table gives the least slack of the paths from an input
 to a register and from a register to an output, in ns, with the port that has
 it. The lane's rows count against the lane's own budgets, which the
 implementation plan gives under Lane port budgets. In shift some of the top's
@@ -361,94 +367,95 @@ slow and fast figures in every column.
    * - top
      - func
      - slow
-     - +0.266 (``nz_tvalid``)
-     - +2.859 (``res_tdata[48]``)
-     - +0.520 (``reg_wdata[17]``)
-     - +0.530 (``reg_rdata[17]``)
+     - +0.122 (``nz_tvalid``)
+     - +3.185 (``nz_tready``)
+     - +0.492 (``nz_tdata[59]``)
+     - +0.415 (``res_tdata[11]``)
    * - top
      - func
      - fast
-     - +2.843 (``nz_tvalid``)
-     - +3.647 (``host_ready``)
-     - +0.177 (``reg_wdata[17]``)
-     - +0.183 (``reg_rdata[17]``)
+     - +2.761 (``host_valid``)
+     - +3.706 (``host_ready``)
+     - +0.150 (``nz_tdata[59]``)
+     - +0.134 (``res_tdata[63]``)
    * - top
      - capture
      - slow
-     - +0.266 (``nz_tvalid``)
-     - +2.859 (``res_tdata[48]``)
-     - +0.520 (``reg_wdata[17]``)
-     - +0.530 (``reg_rdata[17]``)
+     - +0.122 (``nz_tvalid``)
+     - +3.185 (``nz_tready``)
+     - +0.492 (``nz_tdata[59]``)
+     - +0.415 (``res_tdata[11]``)
    * - top
      - capture
      - fast
-     - +2.843 (``nz_tvalid``)
-     - +3.647 (``host_ready``)
-     - +0.177 (``reg_wdata[17]``)
-     - +0.183 (``reg_rdata[17]``)
+     - +2.761 (``host_valid``)
+     - +3.706 (``host_ready``)
+     - +0.150 (``nz_tdata[59]``)
+     - +0.134 (``res_tdata[63]``)
    * - top
      - shift
      - slow
-     - +19.078 (``scan_in[8]``)
-     - +20.665 (``scan_out[9]``)
-     - +0.314 (``scan_in[4]``)
-     - +0.965 (``scan_out[6]``)
+     - +18.658 (``scan_in[8]``)
+     - +20.291 (``scan_out[8]``)
+     - +0.292 (``scan_in[2]``)
+     - +1.152 (``scan_out[3]``)
    * - top
      - shift
      - fast
-     - +22.003 (``scan_in[8]``)
-     - +22.689 (``scan_out[0]``)
-     - +0.080 (``scan_in[4]``)
-     - +0.364 (``scan_out[6]``)
+     - +21.861 (``scan_in[8]``)
+     - +22.560 (``scan_out[8]``)
+     - +0.053 (``scan_in[2]``)
+     - +0.438 (``scan_out[7]``)
    * - lane
      - func
      - slow
-     - +1.197 (``sreq_valid[3]``)
-     - +2.500 (``sq_pop``)
-     - +0.349 (``slot_op[2]``)
-     - +0.367 (``xret_tag[2]``)
+     - +1.483 (``sreq_valid[2]``)
+     - +2.325 (``sq_pop``)
+     - +0.161 (``ret_lane[13]``)
+     - +0.594 (``xret_tag[8]``)
    * - lane
      - func
      - fast
-     - +2.907 (``sreq_valid[3]``)
-     - +3.455 (``sq_pop``)
-     - +0.085 (``slot_op[2]``)
-     - +0.117 (``xret_tag[2]``)
+     - +3.062 (``sreq_valid[2]``)
+     - +3.433 (``sq_pop``)
+     - +0.042 (``slot_op[1]``)
+     - +0.191 (``xret_tag[8]``)
    * - lane
      - capture
      - slow
-     - +0.258 (``scan_en``)
-     - +2.371 (``scan_out[1]``)
-     - +0.349 (``slot_op[2]``)
-     - +0.367 (``xret_tag[2]``)
+     - +1.038 (``scan_en``)
+     - +2.325 (``sq_pop``)
+     - +0.161 (``ret_lane[13]``)
+     - +0.594 (``xret_tag[8]``)
    * - lane
      - capture
      - fast
-     - +2.907 (``sreq_valid[3]``)
-     - +3.455 (``sq_pop``)
-     - +0.085 (``slot_op[2]``)
-     - +0.117 (``xret_tag[2]``)
+     - +3.062 (``sreq_valid[2]``)
+     - +3.433 (``sq_pop``)
+     - +0.042 (``slot_op[1]``)
+     - +0.191 (``xret_tag[8]``)
    * - lane
      - shift
      - slow
-     - +22.069 (``scan_in[0]``)
-     - +21.930 (``scan_out[1]``)
-     - +0.539 (``scan_in[1]``)
-     - +1.151 (``scan_out[5]``)
+     - +22.325 (``scan_in[5]``)
+     - +21.839 (``scan_out[0]``)
+     - +0.633 (``scan_in[1]``)
+     - +1.247 (``scan_out[5]``)
    * - lane
      - shift
      - fast
-     - +23.063 (``scan_in[0]``)
-     - +23.095 (``scan_out[1]``)
-     - +0.183 (``scan_in[1]``)
-     - +0.386 (``scan_out[5]``)
+     - +23.177 (``scan_in[5]``)
+     - +23.070 (``scan_out[0]``)
+     - +0.244 (``scan_in[2]``)
+     - +0.418 (``scan_out[5]``)
 
 The resets are left out, because they have no budget. In capture,
-``scan_en`` reaches the top's flops with at least +0.471 ns of setup at the
-slow corner and +0.196 ns of hold at the fast corner. Its path on into the
+``scan_en`` reaches the top's flops with at least +0.453 ns of setup at the
+slow corner and +0.220 ns of hold at the fast corner. Its path on into the
 lanes is timed flat, as described under Capture below. Over all paths, port
-paths included, the least margins of the runs are +0.150 ns of setup and
-+0.015 ns of hold at the top and +0.258 ns and +0.028 ns in the lane.
+paths included, the least margins of the runs are +0.092 ns of setup and
++0.027 ns of hold at the top, apart from the shift hold path that misses by
+0.010 ns, and +0.921 ns and +0.042 ns in the lane.
 
 Test
 ----
@@ -475,12 +482,12 @@ and passed every chain.
    * - Chains
      - Level
      - Flops each
-   * - 0 to 2
+   * - 0 to 5
      - top
-     - 686
-   * - 3 to 7
+     - 705
+   * - 6 and 7
      - top
-     - 685
+     - 704
    * - 8 to 12, 14 to 18, 20 to 24, 26 to 30
      - lanes 0 to 3, six chains each
      - 627
@@ -488,7 +495,7 @@ and passed every chain.
      - last chain of lanes 0 to 3
      - 626
 
-A full load or unload therefore takes 686 shift cycles, 27.44 us at 25 MHz.
+A full load or unload therefore takes 705 shift cycles, 28.2 us at 25 MHz.
 
 Shift
 ~~~~~
@@ -497,9 +504,12 @@ Hold ``scan_mode`` and ``scan_en`` high and ``clk`` and ``hk_clk`` low.
 Drive the five ``scan_clk`` phases in a 40 ns period, phase 0 first, each
 rising 8 ns after the one before it. The specification asks for at least 6 ns
 between phases at the flops. With edges exactly 8 ns apart at the pins, the
-least spacing inside the block is 6.655 ns (phase 0 to phase 1, slow corner,
-``make phase-spacing``); the other pairs leave 6.990 ns or more. Your own
-skew between consecutive phases at the pins may take up to 0.655 ns.
+block leaves only 5.798 ns from phase 3 to phase 4 at the slow corner (``make
+phase-spacing``), because phase 3 reaches its flops latest. The other pairs
+leave 6.658 ns or more. Moving your ``scan_clk[4]`` edge 0.202 ns or more
+later than 8 ns after ``scan_clk[3]`` would restore 6 ns, since phase 4 to
+phase 0 leaves 7.348 ns. That follows from these figures, and no run has
+checked it.
 While shifting, the memories are disabled and the functional outputs follow
 the chain contents.
 
@@ -531,9 +541,8 @@ each lane's ``scan_en`` pin, counted against the lane's mean clock arrival,
 and each lane keeps 6.91 ns for its own distribution. The split was made
 because flat timing across both levels, with each level given the whole
 window, missed capture setup by 0.467 ns at the slow corner from ``scan_en``
-into the lanes' clock gates. The release was built with the split, and its
-flat timing reads +0.909 ns of capture setup into the lanes at the slow
-corner.
+into the lanes' clock gates. With the split, flat timing reads +1.090 ns of
+capture setup into the lanes at the slow corner.
 
 Views
 -----
@@ -601,15 +610,24 @@ the fast corner uses them.
    * - ``make signoff``
      - ``handoff``, then ``signoff`` at both levels and every own check
 
-A rebuild from the sources took 4 h 26 min in the release run.
+A rebuild from the sources took 4 h 26 min for release 1.1
+(``runs/release_1_1.rst``).
 
 Open items and what was not checked
 -----------------------------------
 
-Both levels pass their whole sign-off runs, and ``signoff/pending`` at the
-release is empty. Flat timing across both levels (``make flat-timing``)
-passes in every mode at both corners (setup +0.150 ns, hold +0.015 ns), and
-flat phase spacing (``make phase-spacing``) reads 6.655 ns at least.
+``signoff/pending`` lists what is open:
+
+* one hold path in shift at the fast corner, -0.010 ns from
+  ``u_host_if.queue_count[7][21]_reg`` to the scan input of
+  ``reg_rdata[25]_reg``, in the top's sign-off run and in flat timing (``make
+  flat-timing``), which otherwise passes every mode at both corners (setup
+  +0.037 ns, hold +0.027 ns at least),
+* the phase spacing in shift, 5.798 ns from phase 3 to phase 4 at the slow
+  corner (``make phase-spacing``, at least 6 ns asked for).
+
+No hand-off (``make handoff``) was built from these databases.
+
 
 These were not checked:
 

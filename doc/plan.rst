@@ -485,9 +485,11 @@ builder's own lane trees, one per gate with leaves of four flops, took 1,317
 lane's clock power from 4.70 to 2.85 mW (``runs/lane_clock_leaves.rst``).
 
 At the top a gate's registers lie along the 5 mm strip, so the tree builder
-builds the whole tree, but from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only,
-with a repeater every 300 um and leaf clusters up to 100 um across, and
-``clock_balance.tcl`` sizes it as in the lane. A planned ``clk`` trunk from the
+builds the whole tree with its default buffers, ``sg13g2_buf_16`` every
+100 um and leaf clusters of 50 um. Trees of ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` with a repeater every 300 um, sized by ``clock_balance.tcl``,
+took half the clock power at the tree stage but spread the registers beyond
+the port skew bound after routing (``runs/repair_layout.rst``). A planned ``clk`` trunk from the
 pin to the lanes and combiners was tried and left out, because with it the
 tree builder no longer balanced each combiner's register and memory trees
 against each other (``runs/top_clock_trials.rst``).
@@ -495,12 +497,10 @@ against each other (``runs/top_clock_trials.rst``).
 The top's target for its mean ``clk`` arrival at the slow corner is the lane's
 mean ``clk`` latency from its pin plus the arrival of ``clk`` at the latest of
 the four lanes' pins, so that the registers on both sides of a crossing take
-the same edge together. With the rebuilt lane (1.874 ns from its views) and
-the tree that the flow builds to the lanes' pins (2.025, 2.506, 2.570 and
-2.321 ns, read by the repair stage on extracted wires), the target is
-4.44 ns. The top's own registers arrived at 4.74 ns there, so the lanes' pins
-are delayed until their registers line up with the top's
-(``runs/top_clock_trials.rst``). Release 1.1's top arrived at 5.11 ns.
+the same edge together. The top's own tree is the longer one, so the
+lanes' pins are delayed until the lanes' registers line up with the top's
+(``runs/top_clock_trials.rst``). The top's registers arrive at 4.852 ns at
+the slow corner, against the lane's 1.874 ns from its pin.
 
 Each combiner drives a tree of its own, and the tree builder balances the
 trees of one clock against each other and, at the top, against the lanes'
@@ -715,9 +715,10 @@ Phase groups
 Whole unit instances are assigned to phase groups in ``iona_lane`` and
 ``iona_spmv``. As built, the lane's phases 0 to 4 hold 845, 737, 650, 780 and
 749 of its 3,761 flops (22.5%, 19.6%, 17.3%, 20.7% and 19.9%), and the top's
-966, 1,216, 1,017, 1,055 and 1,229 of its 5,483 (17.6%, 22.2%, 18.5%, 19.2%
-and 22.4%), each within 5 points of 20%. The counts are the clock sinks of
-each phase in the shift mode of the two sign-off runs. The top's phase 0
+966, 1,251, 1,017, 1,055 and 1,349 of its 5,638 (17.1%, 22.2%, 18.0%, 18.7%
+and 23.9%), each within 5 points of 20%. The counts are the clock sinks of
+each phase, from the shift mode of the lane's sign-off run and from the top's
+repair stage. The top's phase 0
 includes its 96 housekeeping flops.
 
 Floorplan
@@ -960,24 +961,24 @@ rail, with each lane copy drawing the power of the lane's own analysis.
    * - lane
      - functional
      - 0.5%, 6.0 mV
-     - 0.036%, 0.43 mV at 13.76 mW
+     - 0.095%, 1.14 mV at 23.90 mW
    * - lane
      - shift
      - 0.625%, 7.5 mV
-     - 0.025%, 0.30 mV at 14.18 mW
+     - 0.019%, 0.23 mV at 12.10 mW
    * - top
      - functional
      - 1.1%, 13.2 mV
-     - 0.508%, 6.10 mV at 104.5 mW
+     - 0.881%, 10.57 mV at 174.0 mW
    * - top
      - shift
      - 1.375%, 16.5 mV
-     - 0.438%, 5.26 mV at 90.75 mW
+     - 0.404%, 4.85 mV at 84.32 mW
 
 The functional figures are from the sign-off runs of
-``runs/lane_frozen_rtl.rst`` and ``runs/top_closure.rst``, and the shift
-figures from ``make shift-ir-lane`` and ``shift-ir-top`` on the same
-databases. The drops are estimates, because
+``runs/repair_layout.rst``, over the workload run's ``SCATTER`` beats (19,866
+to 36,840 ns), and the shift figures from ``make shift-ir-lane`` and
+``shift-ir-top`` on the same databases. The drops are estimates, because
 the power is computed at the typical corner from a simulation without cell
 delays, the SRAMs' power comes from their typical Liberty tables, and the
 SRAMs' current is drawn at the pins of their abstracts. The top's power

@@ -189,7 +189,12 @@ Phase 3 reaches its flops latest at both levels (4.137 to 5.206 ns after its
 edge at the slow corner, against 3.004 to 3.990 ns for phase 4). The same
 miss, 5.937 ns from phase 3 to 4, was read on the top built with the release
 1.2 trees on the same lane (``top_repair_1_2.rst``), and release 1.1 read
-6.655 ns at least. The cause is not traced yet. A
+6.655 ns at least. ``make clock-report`` places the lateness in the top's
+``scan_clk[3]`` network: at the slow corner in shift its registers arrive at a
+mean of 4.930 ns and its four lane clock pins at 2.960 ns, against 3.660 to
+4.102 ns and 1.664 to 2.422 ns for the other phases, while the lane's own
+``scan_clk3`` tree takes 2.011 ns against 1.606 to 1.956 ns. Why the top's
+phase 3 network is slower is not traced yet. A
 delay of about 0.3 ns at the root of ``scan_clk[4]`` would lift 3 to 4 above
 6 ns and leave 4 to 0 at about 7.0 ns, and has not been tried.
 

@@ -11,144 +11,103 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 
 ![Top level routed, with the four lane partitions as abstracts](runs/iona_spmv_routed.png)
 
-**Status: both levels are signed off.** One `make signoff` from a clean
-checkout of commit 071d956 (release 1.1, `runs/release_1_1.rst`) rebuilt
-both levels from the sources and gave SIGNOFF PASS for the lane partition
-(29 checks) and for the top (30 checks, DRC and LVS included), and every
-own check passed, flat timing and flat phase spacing included.
-`signoff/pending` is empty. Release 1.0 (commit 39c3c73,
-`runs/release_1_0.rst`) had left the top's clocks item and flat phase
-spacing open. The flow after it balances the phase trees, tunes the clocks
-again on the routed wires, gives the top's core-side inputs a hold margin and
-ends the repair stage with a touch-up on the routed database
-(`runs/top_phase_balance.rst`, `runs/top_touchup.rst`). A first clean run of
-that flow (commit 8726527, `runs/signoff_run_8726527.rst`) started the two
-levels' sign-off runs together, so that the top's run found no run of the
-lane's; `make signoff` now starts the top's run after the lane's.
+**Status: the head is not signed off. Release 1.1 (commit 071d956) is the
+signed-off release.** At the head the lane partition passes its whole
+`signoff` run (SIGNOFF PASS, 29 checks). The top's whole run passed 29 checks,
+DRC, LVS and clocks among them, and failed `slack` on one hold path in shift
+at the fast corner (-0.010 ns, a scan path into `reg_rdata[25]_reg`). The own
+flat timing misses on the same path, and the own flat phase spacing in shift
+reads 5.798 ns from phase 3 to phase 4 against 6.0. Every other own check
+passed. The three misses stand in `signoff/pending` with their causes.
 
-**Release 1.2, in progress at the head.** The clock trees of both levels are
-rebuilt for power, the lane's outline follows from the growth that the new
-tree leaves, and an own antenna check covers the nets across the lanes' edges.
-The head is not signed off: its lane passes sign-off, and its top, built
-with the flow of commit ded5aee, failed the `clocks` check and the own
-phase-spacing check. The cause is found and the flow changed at the tree
-stage, where the late registers are gone, but the top has not been routed
-and signed off with that change (see the release 1.2 section below). The
-figures there come from builds of the flow, each named there.
+The head repairs two faults of the top level's RTL that tests found after
+release 1.1 (commit be179dd, `runs/mac_empty_rows.rst`): a `MAC` with 24 or
+more empty rows between two slots of one beat stopped the unit, and the gather
+round-trip assertion fired after a core reset of the minimum length. Power and
+static IR drop are now taken over the workload run's `SCATTER` beats alone
+(19,866 to 36,840 ns), the sustained scatter-add that the IR limit names,
+where they had been averaged over the whole run. Both levels were laid out
+again from an empty `build/` by the make targets, from sources equal to
+commit 821da4a's, and run through sign-off (`runs/repair_layout.rst`). No
+clean `make signoff` of the head has run, and no hand-off was built.
 
-**RTL freeze:** the RTL is frozen at commit cf97c0f. From there on an RTL
-change needs a reason from a report, a review or a failing test. Both levels
-are now built from the frozen RTL.
+**RTL freeze:** the RTL was frozen at commit cf97c0f. The lane's RTL is
+unchanged since. The top level's RTL changed at commit be179dd for the two
+failing tests above. An RTL change needs a reason from a report, a review or
+a failing test.
 
 ## Targets and results
 
-The figures come from the release 1.1 run, the clean `make signoff` of
-commit 071d956 (`runs/release_1_1.rst`): both levels' whole `signoff` runs
-and the project's own checks.
+The lane's figures come from its whole `signoff` run on the lane rebuilt from
+an empty `build/` (run 1 of `runs/repair_layout.rst`), the top's from its
+whole run on the top laid out on that lane (run 3), and the rest from the
+project's own checks on the same databases. Power and IR drop cover the
+workload run's `SCATTER` beats.
 
 | Target | Specification | Lane partition | Top level |
 |---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.258 ns | +0.150 ns |
-| Hold, every mode and corner | 0 ns | +0.028 ns (fast) | +0.015 ns (fast) |
-| Modes closed for setup and hold | func, shift, capture | all three, slow, typical and fast | all three, slow, typical and fast |
-| Port skew, capture, slow | 0.5 ns | met | 0.315 ns |
-| Port skew, shift, slow | 1.2 ns | met | 0.421 ns |
-| Clock-pin slew, typical | at most 150 ps | met | 89.0 ps |
+| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.921 ns | +0.092 ns |
+| Hold, every mode and corner | 0 ns | +0.042 ns (fast) | +0.027 ns (fast); **-0.010 ns on one shift path (fast, missed)** |
+| Modes closed for setup and hold | func, shift, capture | all three, slow, typical and fast | func and capture, slow, typical and fast; shift misses hold at fast |
+| Port skew, capture, slow | 0.5 ns | met | 0.416 ns |
+| Port skew, shift, slow | 1.2 ns | met | 0.547 ns |
+| Clock-pin slew, typical | at most 150 ps | met | 120.4 ps |
 | Slew, capacitance, fanout | the kit's and the SDC's | met | met |
 | Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | |
-| Instances (estimate) | 15,000 lane, 12,000 top | 22,713 placed cells | 34,511 placed cells |
-| Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 685 or 686 |
-| Phase spacing at the flops, slow | at least 6 ns | at least 7.151 ns | 6.655 ns, 6.655 ns flat |
-| Partition utilization | 56% | 55.9% | |
-| Partition outline (goal) | at most 1,234,518 um2 | 1,209.60 x 1,016.82 um, 1,229,945 um2 | 4,979.52 x 1,576.26 um |
+| Instances (estimate) | 15,000 lane, 12,000 top | 22,014 placed cells | 35,988 placed cells |
+| Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 704 or 705 |
+| Phase spacing at the flops, slow | at least 6 ns | 5.923 to 6.051 ns in place | **5.863 ns, 5.798 ns flat (missed)** |
+| Partition utilization | 56% | 56.07% | |
+| Partition outline (goal) | at most 1,234,518 um2 | 1,209.60 x 982.80 um, 1,188,795 um2 | 4,979.52 x 1,542.24 um |
 | Channels between partitions | at most 30 um | | 20.16 um |
-| Static IR drop, functional | 0.5% lane, 1.1% top | 0.036% (0.43 mV) | 0.518% (6.22 mV) at 105.3 mW |
-| Static IR drop, shift | 0.625% lane, 1.375% top | 0.025% (0.30 mV) | 0.442% (5.30 mV) |
-| Hold buffers | under 10% of cell area | 2.59% | 5.31% |
-| Flat timing across both levels | no negative slack | | met: setup +0.150 ns, hold +0.015 ns |
+| Power on the `SCATTER` window (estimate) | | 23.90 mW | 174.0 mW with its four lanes |
+| Static IR drop, functional | 0.5% lane, 1.1% top | 0.095% (1.14 mV) | 0.881% (10.57 mV) |
+| Static IR drop, shift | 0.625% lane, 1.375% top | 0.019% (0.23 mV) | 0.404% (4.85 mV) |
+| Hold buffers | under 10% of cell area | 2.81% | 5.64% |
+| Flat timing across both levels | no negative slack | | setup +0.037 ns; **hold -0.010 ns in shift, fast (missed)** |
 | DRC and LVS | clean | clean | clean |
 
-The lane's utilization is one row under the 56% target, since synthesis of the
-frozen RTL gave 18,115 cells against the 18,237 from which the outline had been
-sized, and the outline is rounded to whole rows.
+The phase spacing misses its target by 0.202 ns from phase 3 to phase 4 and
+stands in `signoff/pending`: phase 3 reaches its flops latest at both levels
+(4.137 to 5.206 ns after its edge in the top, against 3.069 to 3.990 ns for
+phase 4), while 4 to 0 leaves 7.348 ns. The repair planned, and not yet tried,
+is a delay of about 0.3 ns at the root of `scan_clk[4]`.
+
+The lane's utilization is the outline rule's result for the 18,115 cells that
+synthesis gives, with the 13.7% growth that its rebuilt clock tree leaves.
 
 The bank queue depth is 12, not the planned 16 (see the plan's sizing
 section). Both levels are over the instance estimates. In the lane, shared tie
 cells hold the reset pins of flops that need no reset (the kit has no flop
 without one), and repair and the five clock trees add the rest. The top has
-about 5,480 flops against an estimate of 4,000, and its count includes the antenna
-diodes at the partition boundaries, the repeaters of the scan controls and the
-hold buffers.
+about 5,640 flops against an estimate of 4,000, and its count includes the
+antenna diodes at the partition boundaries, the repeaters of the scan controls
+and the hold buffers.
 
-## Release 1.2 (in progress)
+## Release 1.2 (open)
 
-Release 1.2 takes the clock-tree power that no report needs out of both
-levels and keeps every sign-off figure. Release 1.1's per-instance power
+Release 1.2 is to take the clock-tree power that no report needs out of both
+levels and keep every sign-off figure. Release 1.1's per-instance power
 (`runs/power_baseline_1_1.rst`) put 30.06 mW of the top's own 50.23 mW and
-4.66 mW of each lane's 13.76 mW into the clock trees.
+4.66 mW of each lane's 13.76 mW into the clock trees, over the whole workload
+run.
 
-| Target | Release 1.1 | Head | Run |
-|---|---|---|---|
-| Lane power | 13.76 mW | 11.55 mW (at most 12.8) | lane's whole sign-off run, `runs/lane_clock_leaves.rst` |
-| Lane clock power (sign-off's figure) | 4.70 mW | 2.54 mW (at most 3.7) | same |
-| Lane clock-tree cells | 1,317 buf_8, 148 gates | 108 buf_8, 351 buf_4, 296 buf_2, 18 buf_1, 153 gates | same |
-| Lane mean `clk` arrival, slow, midway between early and late | 2.310 ns | 1.759 ns | same, `make clock-report` |
-| Lane utilization and outline | 55.93%, 1,209.60 x 1,016.82 um | 56.07%, 1,209.60 x 982.80 um | same |
-| Lane setup, hold | +0.258, +0.028 ns | +0.921, +0.042 ns | same |
-| Top die area | 7,849,018 um2 | 7,679,617 um2 (4,979.52 x 1,542.24 um) | top floorplan on the rebuilt lane |
-| Top clock tree (by class) | 30.06 mW | 14.83 mW (at most 15) | run 3 of `runs/top_repair_1_2.rst` |
-| Top own power, block power | 50.23 mW, 105.3 mW | 34.76 mW (at most 36), 80.98 mW (at most 87.2) | same |
-| Top mean `clk` arrival, slow, late | 5.11 ns | 4.289 ns (at most 4.44) | same |
-| Top setup, hold | +0.150, +0.015 ns | +0.108, +0.024 ns | same |
-| Top clock-pin slew, typical | 89.0 ps | 171.8 ps on 4 pins (at most 150) | same |
-| Top port skew, capture, slow | 0.315 ns | 1.209 ns on 265 registers (at most 0.5) | same |
-| Phase spacing, slow | 6.655 ns | 5.937 ns, phase 3 to 4 (at least 6.0) | same |
-
-The lane builds the three stages next to its registers itself: each clock
-gate is split to at most 64 registers, drives a buffer at its side, and leaves
-of at most eight flops below it, and the tree builder buffers only the phase
-combiners' nets. A balance step then sizes the buffers for equal arrival and
-for clock-pin slew. The top keeps the tree builder's trees, built from
-`sg13g2_buf_4` and `sg13g2_buf_8` only, with a repeater every 300 um and leaf
-clusters up to 100 um across (`runs/top_clock_trials.rst`). The lane's
-outline rule now takes the 13.7% growth measured on the first lane routed with
-the new tree, and the lane is 34 um shorter.
-
-Where the head stands (`runs/top_repair_1_2.rst`):
-
-- The lane passes sign-off whole (29 checks) with the new tree, and a clean
-  `make signoff` of commit fecddb2 rebuilt it byte for byte.
-- The top is not signed off. On the top built with the flow of commit
-  ded5aee (run 3),
-  sign-off passed 29 checks, DRC and LVS among them, and failed `clocks`:
-  clock-pin slew 171.8 ps at the typical corner on 4 pins, and port skew in
-  capture 1.209 ns at the slow corner on 265 registers. The own
-  `phase-spacing` check fails with 5.937 ns from phase 3 to 4. Every other own
-  check passed, `antenna-check` (no lane input over 200) and flat timing
-  among them. The cause is found: the tree stage's step that feeds late leaf
-  buffers from an earlier point of their tree (`flow/iona_spmv/clock_leaves.tcl`)
-  hung 33 of its 59 moves on a clock gate's output, and one
-  `sg13g2_slgcp_1` that drives eight buffers across 300 um takes 1.17 ns,
-  which makes its registers late. The flow now keeps those moves off the
-  gates: at the tree stage no register is then over 0.5 ns after the mean,
-  against 271 before, and the top built again with it routes with no
-  overflow and no router violation; its repair stage and sign-off have not
-  run yet.
-- Run 3 is not what `make` builds: its routing session read parasitics that
-  an earlier pass had left in the repair stage's folder. The top that
-  `make top-eco` builds at ded5aee (run 4) fails `clocks` the same way (port
-  skew 1.374 ns in capture) and passes slack (setup +0.076, hold +0.016 ns).
-- No clean `make signoff` of the head has passed. The clean run of fecddb2
-  stopped in the hand-off IR analysis on supply taps placed for release
-  1.1's die (fixed in ded5aee), and that commit's top failed sign-off on the
-  output ports' hold, which the touch-up now repairs (9022f02).
-- `runs/signoff.csv` keeps release 1.1's top figures, so the top's `record`
-  check compares with those until a top is signed off again.
-- The planned `clk` trunk from the pin to the lanes and combiners was tried
-  and left out: with it the tree builder no longer balanced the phase trees
-  (spread up to 1.67 ns, `runs/top_clock_trials.rst`).
-- The lane's `scan_clk1` arrives 1.742 ns late at the slow corner, 0.115 ns
-  later than in release 1.1; the other clocks arrive earlier.
+- The lane's rebuilt tree is in the head and passes sign-off: each clock gate
+  is split to at most 64 registers, drives a buffer at its side and leaves of
+  at most eight flops below it, the tree builder buffers only the phase
+  combiners' nets, and a balance step sizes the buffers for equal arrival and
+  clock-pin slew (`runs/lane_clock_leaves.rst`). Over the whole workload run
+  the lane took 11.55 mW, 2.54 mW of it in its clock tree (sign-off's
+  figure).
+- The top's trees of `sg13g2_buf_4` and `sg13g2_buf_8` are not in the head.
+  They met the top's clock power target at the tree stage, but spread the
+  top's register clock arrivals beyond the port skew bound in capture
+  (`runs/top_repair_1_2.rst`, run 2 of `runs/repair_layout.rst`), so the top
+  builds its trees as in release 1.1.
+- The power targets of the release were set for the whole workload run, and
+  power is now taken over its `SCATTER` beats; they are not yet restated for
+  that window.
+- The flat phase spacing from phase 3 to phase 4 is open (above).
 
 ## Release 1.1
 
@@ -207,7 +166,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests, checks that the committed bench cases
 equal what `tests/gen_cases.py` writes, runs the four-state reset check (and
 shows it failing without a reset), runs `signoff` on the bench, its coverage
-and its mutants at both levels, carries the lane through global placement,
+and its mutants at both levels, runs the bench's `empty_rows` case and the
+directed core-reset bench (`make bench-directed`), carries the lane through global placement,
 holds it to the floorplan and scan targets (and shows that check failing on a
 spoiled copy), and runs `signoff run --early` at both levels.
 
@@ -228,7 +188,7 @@ alone; the top's DRC decks are most of the last 50 minutes.
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-gds`, `lane-eco`, `lane-views` | the lane stage by stage, each from the database of the stage before |
 | `make top-lane-views`, `top-place`, `top-cts`, `top-route-global`, `top-route`, `top-gds`, `top-eco`, `top-views` | the top stage by stage, on the lane's views |
 | `make top-stage-modes` | slack and clock spread of a saved top stage in every mode |
-| `make cases`, `model`, `xprop` | bench cases, Murphi models (outside CI), four-state reset check |
+| `make cases`, `model`, `xprop`, `bench-directed` | bench cases, Murphi models (outside CI), four-state reset check, the bench runs beyond the sign-off's twelve |
 
 The project's own checks, each with a `-bad` target that runs it on a spoiled
 input and passes only when the check fails:
