@@ -56,7 +56,7 @@ workload run's `SCATTER` beats.
 | Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | |
 | Instances (estimate) | 15,000 lane, 12,000 top | 22,014 placed cells | 35,988 placed cells |
 | Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 704 or 705 |
-| Phase spacing at the flops, slow | at least 6 ns | 5.923 to 6.051 ns in place | **5.863 ns, 5.798 ns flat (missed)** |
+| Phase spacing at the flops, slow | at least 6 ns | **5.923 to 6.051 ns in place (missed)** | **5.863 ns, 5.798 ns flat (missed)** |
 | Partition utilization | 56% | 56.07% | |
 | Partition outline (goal) | at most 1,234,518 um2 | 1,209.60 x 982.80 um, 1,188,795 um2 | 4,979.52 x 1,542.24 um |
 | Channels between partitions | at most 30 um | | 20.16 um |
@@ -70,8 +70,17 @@ workload run's `SCATTER` beats.
 The phase spacing misses its target by 0.202 ns from phase 3 to phase 4 and
 stands in `signoff/pending`: phase 3 reaches its flops latest at both levels
 (4.137 to 5.206 ns after its edge in the top, against 3.069 to 3.990 ns for
-phase 4), while 4 to 0 leaves 7.348 ns. The repair planned, and not yet tried,
-is a delay of about 0.3 ns at the root of `scan_clk[4]`.
+phase 4), while 4 to 0 leaves 7.348 ns. The top's `scan_clk[3]` network is
+the slow one: its registers arrive at a mean of 4.930 ns and its lane pins at
+2.960 ns, against at most 4.102 and 2.422 ns for the other phases (`make
+clock-report`). The repair planned, and not yet tried, is a delay of about
+0.3 ns at the root of `scan_clk[4]`.
+
+The shift hold miss is one scan path, `u_host_if.queue_count[7][21]_reg` to
+the scan input of `reg_rdata[25]_reg`, 10 ps short at the fast corner. The
+repair stage repairs hold under the shift constraints before its last
+routing, and its touch-ups after that routing check hold in functional mode
+only.
 
 The lane's utilization is the outline rule's result for the 18,115 cells that
 synthesis gives, with the 13.7% growth that its rebuilt clock tree leaves.
