@@ -80,12 +80,21 @@ TOP_ECO_HOLD_MARGIN ?= 0.05
 # Routing every net again after the repairs cost 0.18 ns of setup in a trial on the earlier database.
 TOP_ECO_SETUP_MARGIN ?= 0.35
 TOP_ECO_FINAL_SETUP_MARGIN ?= 0.3
-# Setup that the touch-up on the routed database aims at (eco_touchup.tcl), in up to two rounds
+# Setup that the touch-up on the routed database aims at (eco_touchup.tcl), and the setup under which it acts
 # Routing every net again moves single paths by up to 0.56 ns (a trial's last repair read +0.36 ns on a path that
 # read -0.20 ns once routed). A touch-up by sizing, routed incrementally, was tried earlier on a database written
 # after extraction and stopped in the detailed router (DRT-1010 on the jogs that it read back at macro pins and
-# ports); from the database written before extraction it routed its nets with no violation.
+# ports); from the database written before extraction it routed its nets with no violation. Its own routing moves
+# the paths that it resizes by several tens of ps either way (+0.09 to +0.03 ns and back in two rounds on one
+# build), so it acts under a lower setup slack than it aims at, and the rounds come to an end.
 TOP_ECO_TOUCHUP_MARGIN ?= 0.1
+TOP_ECO_TOUCHUP_TRIGGER ?= 0.05
+# Hold that the touch-up aims at in every mode, and the hold under which it acts
+TOP_ECO_TOUCHUP_HOLD_MARGIN ?= 0.03
+TOP_ECO_TOUCHUP_HOLD_TRIGGER ?= 0.01
+TOP_ECO_TOUCHUP_ROUNDS ?= 3
+# Delay cells at the roots of the phases, as pairs of phase and cell (clock_tune.tcl)
+TOP_ECO_PHASE_ROOT_DELAY ?= 4 sg13g2_dlygate4sd3_1
 # Enable slack that the clock gates' skew aims at. One gate's enable, +0.22 ns before routing, read -0.17 ns after.
 TOP_ECO_GATE_SLACK ?= 0.45
 # Hold margin of the inputs that count from the core side's mean clock arrival, in the functional repair
@@ -99,8 +108,11 @@ TOP_ECO_RC = ECO_SIGNOFF_RC=1 ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/lib
   ECO_CUT_RESISTANCE="Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2" \
   ECO_CORNER_SCALES="slow 1.12 fast 0.88" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_UNROUTE=1
 # Three sessions: the clock tune and the functional repair, hold repair under the shift constraints, then a last
-# setup repair and the routing. Up to two touch-ups on the routed database follow, and a last session renames
-# the nets that share an instance's name.
+# setup repair and the routing. Touch-ups on the routed database follow, one session for each mode in turn (the
+# flow constraints, then shift's and capture's), in rounds until a whole round leaves the database as routed, so
+# that the last routing is followed by a check of every mode; after TOP_ECO_TOUCHUP_ROUNDS rounds that still
+# changed it, the stage says so and goes on, and sign-off judges. A last session renames the nets that share an
+# instance's name.
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_route_in.odb
@@ -108,17 +120,30 @@ top-eco:
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_RC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_GATE_SLACK=$(TOP_ECO_GATE_SLACK) ECO_GATE_LATE_LIMIT=$(TOP_ECO_GATE_LATE_LIMIT) \
-	  ECO_CLOCK_TCL=$(abspath flow/iona_spmv/clock_tune.tcl) ECO_LANE_LATENCY="$(TOP_WORK)/lane_views/iona_lane_latency_func.txt $(TOP_WORK)/lane_views/iona_lane_latency_shift.txt" \
+	  ECO_CLOCK_TCL=$(abspath flow/iona_spmv/clock_tune.tcl) ECO_PHASE_ROOT_DELAY="$(TOP_ECO_PHASE_ROOT_DELAY)" ECO_LANE_LATENCY="$(TOP_WORK)/lane_views/iona_lane_latency_func.txt $(TOP_WORK)/lane_views/iona_lane_latency_shift.txt" \
 	  ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) ECO_INPUT_HOLD_PORTS="$(TOP_ECO_INPUT_HOLD_PORTS)" ECO_SAVE_ODB=eco_func.odb \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_repair
 	$(TOP_ECO_RC) ECO_MODE_ODB_IN=eco_func.odb ECO_MODE_ODB_OUT=eco_shift.odb ECO_MODE_SDC=$(abspath flow/sdc/iona_spmv_shift.sdc) \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_mode_hold.tcl) RUN_LOG_NAME_STEM=eco_shift_hold
 	$(TOP_ECO_RC) ECO_ROUTE_ODB=eco_shift.odb ECO_FINAL_SETUP=$(TOP_ECO_FINAL_SETUP_MARGIN) \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
-	for round in 1 2; do \
-	  $(TOP_ECO_RC) ECO_TOUCHUP_MARGIN=$(TOP_ECO_TOUCHUP_MARGIN) $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
-	    RUN_SCRIPT=$(abspath flow/common/eco_touchup.tcl) RUN_LOG_NAME_STEM=eco_touchup_$$round || exit 1; \
-	done
+	settled=0; \
+	for round in $$(seq 1 $(TOP_ECO_TOUCHUP_ROUNDS)); do \
+	  changed=0; \
+	  for mode in func shift capture; do \
+	    sdc=""; [ $$mode = func ] || sdc=$(abspath flow/sdc)/iona_spmv_$$mode.sdc; \
+	    rm -f $(TOP_ECO_RESULTS)/eco_touchup_status.txt; \
+	    $(TOP_ECO_RC) ECO_TOUCHUP_MARGIN=$(TOP_ECO_TOUCHUP_MARGIN) ECO_TOUCHUP_TRIGGER=$(TOP_ECO_TOUCHUP_TRIGGER) \
+	      ECO_TOUCHUP_HOLD_MARGIN=$(TOP_ECO_TOUCHUP_HOLD_MARGIN) ECO_TOUCHUP_HOLD_TRIGGER=$(TOP_ECO_TOUCHUP_HOLD_TRIGGER) \
+	      ECO_TOUCHUP_MODE=$$mode ECO_TOUCHUP_SDC=$$sdc $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	      RUN_SCRIPT=$(abspath flow/common/eco_touchup.tcl) RUN_LOG_NAME_STEM=eco_touchup_$${round}_$$mode || exit 1; \
+	    status=$$(cat $(TOP_ECO_RESULTS)/eco_touchup_status.txt) || exit 1; \
+	    echo "top-eco: touch-up round $$round: $$status"; \
+	    case "$$status" in "$$mode changed 0 "*) ;; "$$mode changed 1 "*) changed=1 ;; *) echo "top-eco: unread status"; exit 1 ;; esac; \
+	  done; \
+	  if [ $$changed = 0 ]; then settled=1; break; fi; \
+	done; \
+	if [ $$settled = 0 ]; then echo "top-eco: the touch-ups still changed the database in round $(TOP_ECO_TOUCHUP_ROUNDS); sign-off judges the last routing"; fi
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/common/eco_names.tcl) RUN_LOG_NAME_STEM=eco_names
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 

@@ -1,16 +1,36 @@
-# Setup and hold touch-up on the routed database, routing only the nets that it changes
+# Setup and hold touch-up on the routed database, one mode a session, routing only the nets that it changes
 # The repair stage routes every net again after its repairs, and a net's routed capacitance then moves from its
 # first routing by up to half either way (p90 +22%, 554 of 9,422 nets over 20 fF up by a third or more in a
 # trial), so a path that the last repair left with +0.36 ns read -0.20 ns once routed again. This session reads the
-# parasitics that the routing session extracted from the same wires, so it times the block as sign-off does.
-# If setup is under ECO_TOUCHUP_MARGIN or hold under ECO_TOUCHUP_HOLD_MARGIN (0.02 ns unless set), it resizes and
-# swaps pins on the failing setup paths, repairs hold, legalizes with every other cell locked, takes off the wires
-# of the nets whose pins changed or moved, and routes those again with the global router's incremental mode and
-# the detailed router. Otherwise it leaves the database as it is. It ends with the same extraction and report as
-# the routing session.
+# parasitics that the previous session extracted from the same wires, so it times the block as sign-off does.
+# The mode is the level's flow constraints unless ECO_TOUCHUP_MODE and ECO_TOUCHUP_SDC name another mode and its
+# constraints; the stage runs a session for every mode in turn, and again until a whole round changes nothing, so
+# that every mode is timed on the wires of the last routing.
+# If setup is under ECO_TOUCHUP_TRIGGER (ECO_TOUCHUP_MARGIN unless set) or hold under ECO_TOUCHUP_HOLD_TRIGGER
+# (ECO_TOUCHUP_HOLD_MARGIN, 0.02 ns unless set), it resizes and swaps pins on the failing setup paths up to
+# ECO_TOUCHUP_MARGIN, repairs hold up to ECO_TOUCHUP_HOLD_MARGIN, legalizes with every other cell locked, takes off
+# the wires of the nets whose pins changed or moved, and routes those again with the global router's incremental
+# mode and the detailed router. Otherwise it leaves the database as it is. It ends with the same extraction and
+# report as the routing session, and writes its mode, slacks and whether it changed the database to
+# eco_touchup_status.txt.
+set mode func
+if { [info exists ::env(ECO_TOUCHUP_MODE)] } {
+  set mode $::env(ECO_TOUCHUP_MODE)
+}
+set mode_sdc ""
+if { [info exists ::env(ECO_TOUCHUP_SDC)] && $::env(ECO_TOUCHUP_SDC) ne "" } {
+  set mode_sdc $::env(ECO_TOUCHUP_SDC)
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set_propagated_clock [all_clocks]
+if { $mode_sdc eq "" } {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  # Another mode's constraints alone, read once the parasitics are in (below)
+  set empty $::env(RESULTS_DIR)/eco_touchup_empty.sdc
+  close [open $empty w]
+  load_design 6_1_fill.odb [file tail $empty]
+}
 source $::env(COMMON_DIR)/eco_parasitics.tcl
 eco_saved_parasitics
 
@@ -20,10 +40,15 @@ eco_saved_parasitics
 # which reads the constraints on the final database, chose others: on the top built on the rebuilt lane the
 # result outputs then read hold +0.04 ns here and -0.010 ns at sign-off's fast corner. Read the level's
 # constraints again (TOP_SDC, where the level has one) once the extracted parasitics are in.
-if { [info exists ::env(TOP_SDC)] } {
+if { $mode_sdc ne "" } {
+  set ::clock_tree_built 1
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
+} elseif { [info exists ::env(TOP_SDC)] } {
   source $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
 }
+puts "Touch-up: $mode mode"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -33,10 +58,24 @@ set hold_margin 0.02
 if { [info exists ::env(ECO_TOUCHUP_HOLD_MARGIN)] } {
   set hold_margin $::env(ECO_TOUCHUP_HOLD_MARGIN)
 }
+set trigger $margin
+if { [info exists ::env(ECO_TOUCHUP_TRIGGER)] } {
+  set trigger $::env(ECO_TOUCHUP_TRIGGER)
+}
+set hold_trigger $hold_margin
+if { [info exists ::env(ECO_TOUCHUP_HOLD_TRIGGER)] } {
+  set hold_trigger $::env(ECO_TOUCHUP_HOLD_TRIGGER)
+}
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if { $setup_before >= $margin && $hold_before >= $hold_margin } {
-  puts "Touch-up: setup [format %.3f $setup_before] ns and hold [format %.3f $hold_before] ns are at or over the margins of $margin and $hold_margin ns; the database stays as routed"
+proc touchup_status { mode changed setup hold } {
+  set channel [open $::env(RESULTS_DIR)/eco_touchup_status.txt w]
+  puts $channel "$mode changed $changed setup [format %.3f $setup] hold [format %.3f $hold]"
+  close $channel
+}
+if { $setup_before >= $trigger && $hold_before >= $hold_trigger } {
+  puts "Touch-up: $mode setup [format %.3f $setup_before] ns and hold [format %.3f $hold_before] ns are at or over $trigger and $hold_trigger ns; the database stays as routed"
+  touchup_status $mode 0 $setup_before $hold_before
 } else {
 
 set block [ord::get_db_block]
@@ -103,12 +142,16 @@ global_connect
 check_placement -verbose
 
 # Save the database before extraction, which drops the router's patches from the wires
+# The flow constraints stay in 6_1_fill.sdc, whatever the mode of this session.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if { $mode_sdc eq "" } {
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
 
 # Slack after the touch-up
 eco_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+touchup_status $mode 1 [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
