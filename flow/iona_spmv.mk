@@ -93,6 +93,10 @@ TOP_ECO_TOUCHUP_TRIGGER ?= 0.05
 TOP_ECO_TOUCHUP_HOLD_MARGIN ?= 0.03
 TOP_ECO_TOUCHUP_HOLD_TRIGGER ?= 0.01
 TOP_ECO_TOUCHUP_ROUNDS ?= 3
+# How late a touch-up may make a gate's registers against the mean clock arrival, when it delays the gate's clock
+# for its enable. Capture allows 0.5 ns of port skew, and gate_skew.tcl counts 0.15 ns for each buffer that it
+# adds (about 0.1 ns at the slow corner).
+TOP_ECO_TOUCHUP_GATE_LATE_LIMIT ?= 0.46
 # Delay cells at the roots of the phases, as pairs of phase and cell (clock_tune.tcl)
 TOP_ECO_PHASE_ROOT_DELAY ?= 4 sg13g2_dlygate4sd3_1
 # Enable slack that the clock gates' skew aims at. One gate's enable, +0.22 ns before routing, read -0.17 ns after.
@@ -135,7 +139,7 @@ top-eco:
 	    rm -f $(TOP_ECO_RESULTS)/eco_touchup_status.txt; \
 	    $(TOP_ECO_RC) ECO_TOUCHUP_MARGIN=$(TOP_ECO_TOUCHUP_MARGIN) ECO_TOUCHUP_TRIGGER=$(TOP_ECO_TOUCHUP_TRIGGER) \
 	      ECO_TOUCHUP_HOLD_MARGIN=$(TOP_ECO_TOUCHUP_HOLD_MARGIN) ECO_TOUCHUP_HOLD_TRIGGER=$(TOP_ECO_TOUCHUP_HOLD_TRIGGER) \
-	      ECO_TOUCHUP_MODE=$$mode ECO_TOUCHUP_SDC=$$sdc $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	      ECO_TOUCHUP_GATE_LATE_LIMIT=$(TOP_ECO_TOUCHUP_GATE_LATE_LIMIT) ECO_TOUCHUP_MODE=$$mode ECO_TOUCHUP_SDC=$$sdc $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
 	      RUN_SCRIPT=$(abspath flow/common/eco_touchup.tcl) RUN_LOG_NAME_STEM=eco_touchup_$${round}_$$mode || exit 1; \
 	    status=$$(cat $(TOP_ECO_RESULTS)/eco_touchup_status.txt) || exit 1; \
 	    echo "top-eco: touch-up round $$round: $$status"; \

@@ -8,7 +8,7 @@
 # that every mode is timed on the wires of the last routing.
 # If setup is under ECO_TOUCHUP_TRIGGER (ECO_TOUCHUP_MARGIN unless set) or hold under ECO_TOUCHUP_HOLD_TRIGGER
 # (ECO_TOUCHUP_HOLD_MARGIN, 0.02 ns unless set), it resizes and swaps pins on the failing setup paths up to
-# ECO_TOUCHUP_MARGIN, repairs hold up to ECO_TOUCHUP_HOLD_MARGIN, legalizes with every other cell locked, takes off
+# ECO_TOUCHUP_MARGIN, delays the clock of a gate whose enable is still under the trigger, repairs hold up to ECO_TOUCHUP_HOLD_MARGIN, legalizes with every other cell locked, takes off
 # the wires of the nets whose pins changed or moved, and routes those again with the global router's incremental
 # mode and the detailed router. Otherwise it leaves the database as it is. It ends with the same extraction and
 # report as the routing session, and writes its mode, slacks and whether it changed the database to
@@ -96,6 +96,17 @@ estimate_parasitics -placement
 eco_saved_parasitics
 report_worst_slack -max
 repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "sizeup,swap"
+# A clock gate whose enable is still under the trigger takes buffers at its clock pin (gate_skew.tcl), as far as
+# its registers' paths allow and while they stay within ECO_TOUCHUP_GATE_LATE_LIMIT of the mean clock arrival.
+# Sizing alone cannot help there once the drivers of a long enable path are at their largest, and the resizer's
+# rebuffering stops on the routed database (RSZ-0074).
+if { [info exists ::env(ECO_TOUCHUP_GATE_LATE_LIMIT)] } {
+  set ::gate_skew_extracted 1
+  set ::env(ECO_GATE_SLACK) $trigger
+  set ::env(ECO_GATE_LATE_LIMIT) $::env(ECO_TOUCHUP_GATE_LATE_LIMIT)
+  source $::env(COMMON_DIR)/gate_skew.tcl
+  report_worst_slack -max
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -repair_tns 100 -verbose
 
 # Legalize the resized and new cells alone
