@@ -533,7 +533,15 @@ repair (``runs/top_phase_balance.rst``). There the lanes' ``clk`` and
 ``scan_clk`` pins are delayed until each lane's registers take each clock with
 the top's core registers, from the lane's own mean latency per clock, which the
 lane's views carry (``iona_lane_latency_func.txt`` and
-``iona_lane_latency_shift.txt``, written by ``flow/common/clock_latency.tcl``). The housekeeping flops are stitched
+``iona_lane_latency_shift.txt``, written by ``flow/common/clock_latency.tcl``).
+Ahead of those steps the stage puts a delay cell, ``sg13g2_dlygate4sd3_1``,
+between the ``scan_clk[4]`` port and its input buffer
+(``flow/iona_spmv/clock_tune.tcl``). In shift, phase 3 reaches its flops
+latest at both levels and phase 4 earliest, so the spacing from phase 3 to
+phase 4 is the least of the five; the cell moves every phase 4 arrival, at
+the top and in the lanes, later by about 0.59 ns at the slow corner and
+0.25 ns at the fast one, out of the spacing from phase 4 to phase 0. Only
+shift sees it, since func and capture hold every ``scan_clk`` low. The housekeeping flops are stitched
 last in their phase segment, so the chains cross from the core tree into the
 housekeeping tree and never back.
 
@@ -607,16 +615,22 @@ gates, so its enable path has less time than a register's. Where an enable
 still misses setup, that stage delays the gate's clock with buffers at its
 clock pin, as far as the paths from its registers allow. It then repairs hold
 with a margin of 0.05 ns, routes the block again and repairs antennas. At
-the top, up to two touch-ups follow on the routed database
-(``flow/common/eco_touchup.tcl``): each reads the parasitics extracted from
-the final wires and the port constraints again, and, where setup is under
-0.1 ns or hold under 0.02 ns, resizes, adds hold buffers and routes the
-changed nets again. The port constraints take as reference the register whose
-clock arrives nearest the mean, chosen when they are read, and sign-off reads
-them on the final database. Read with the references chosen at the tree
-stage, the result outputs of the top built on the rebuilt lane read hold
-+0.04 ns in the touch-up and -0.010 ns at sign-off's fast corner; hence the
-second reading. The last database is the one that sign-off reads.
+the top, touch-ups follow on the routed database
+(``flow/common/eco_touchup.tcl``), one session for each mode in turn: the
+flow constraints, then shift's and capture's. Each reads the parasitics
+extracted from the last wires and its mode's constraints, and, where setup is
+under 0.05 ns or hold under 0.01 ns, resizes towards 0.1 ns of setup, puts
+a buffer at the clock pin of a clock gate whose enable is still under
+0.05 ns (while the gate's registers stay within 0.46 ns of the mean clock
+arrival), adds hold buffers towards 0.03 ns and routes the changed nets
+again. The resizer cannot add buffers on a routed path, so a long enable path
+whose drivers are at their largest is mended on the clock side. The rounds
+repeat until a whole round leaves the database as routed, three rounds at
+most, so that every mode is timed on the wires of the last routing. The port
+constraints take as reference the register whose clock arrives nearest the
+mean, chosen when they are read, and sign-off reads them on the final
+database, so each session reads its constraints once the extracted parasitics
+are in. The last database is the one that sign-off reads.
 
 The antenna repair runs diode rounds first: a diode beside each violating pin,
 then the detailed router again, three rounds at most. A lane input's pin lies
