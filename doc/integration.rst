@@ -7,15 +7,13 @@ Iona-SPMV is delivered as one hard block, ``iona_spmv``, 4,979.52 by
 gives what your chip must provide around it. The behaviour at the ports is
 specified in the interface document.
 
-This note describes the block at commit 821da4a, laid out as
-``runs/repair_layout.rst`` records. It is not signed off. The lane partition
-passes its whole ``signoff`` run (SIGNOFF PASS). The top passes every check of
-its whole run but one hold path in shift, which misses by 0.010 ns at the fast
-corner, and the phase spacing in shift is 5.798 ns against the 6 ns asked
-for. Both are listed under Open items at the end. The outline, the rails and
-taps, the IR drop, the clock latency and skew, the port slacks and the closing
-figures come from those runs and from the project's own checks on the same
-databases. What was not checked is listed at the end.
+This note describes release 1.1.1 (commit 8c21dca), built by one clean
+``make signoff`` as ``runs/release_1_1_1.rst`` records. Both levels pass their
+whole ``signoff`` run on its databases (SIGNOFF PASS), and every own check
+passes. The outline,
+the rails and taps, the IR drop, the clock latency and skew, the port slacks
+and the closing figures come from that run's sign-off runs, own checks and
+hand-off. What was not checked is listed at the end.
 
 Outline and pins
 ----------------
@@ -134,15 +132,15 @@ run (``test=workload``), and sign-off checks it at the run's own power against
      - 0.23 mV (``VSS``) at 12.10 mW
    * - top
      - 16.5 mV
-     - 10.57 mV (``VSS``) at 174.0 mW
+     - 10.59 mV (``VSS``) at 174.1 mW
      - 4.85 mV (``VSS``) at 84.32 mW
 
 The functional figures are from the sign-off runs of both levels, with power
 taken over the workload run's ``SCATTER`` beats (19,866 to 36,840 ns), and the
 shift figures from ``make shift-ir-lane`` and ``shift-ir-top``. Scaled to 1.25
-times the power, the functional drops are 1.43 mV and 13.21 mV, so the block
-uses 14.64 mV of the 24 mV in the functional case and 5.08 mV in shift. The
-174.0 mW of the top includes its four lanes, about 145 mA from each rail. These
+times the power, the functional drops are 1.43 mV and 13.24 mV, so the block
+uses 14.67 mV of the 24 mV in the functional case and 5.08 mV in shift. The
+174.1 mW of the top includes its four lanes, about 145 mA from each rail. These
 power and drop figures are estimates. They come from a simulation without
 cell delays at the typical corner, so glitch power is left out, the SRAMs'
 power comes from their typical Liberty tables, and the SRAMs' current is
@@ -191,23 +189,23 @@ a port.
      - Mean arrival (earliest, latest), fast
    * - ``clk``
      - 5,542
-     - 5.096 ns (4.659, 5.512)
-     - 2.208 ns (2.048, 2.363)
+     - 5.116 ns (4.767, 5.539)
+     - 2.218 ns (2.033, 2.393)
    * - ``hk_clk``
      - 96
-     - 4.171 ns (4.122, 4.223)
-     - 1.836 ns (1.809, 1.859)
+     - 4.161 ns (4.119, 4.207)
+     - 1.834 ns (1.811, 1.856)
 
 The lanes' registers are balanced against the top's through the lanes'
 timing views. In functional mode every register on a ``clk`` port path lies
-within 0.328 ns of the mean at the slow corner (the specification's limit is
+within 0.280 ns of the mean at the slow corner (the specification's limit is
 0.5 ns). In capture every scan flop takes ``scan_en``, so every register is a
-port register, and all 5,542 lie within 0.416 ns of the mean. The ``hk_clk``
-port registers lie within 0.050 ns. In shift the port registers of
-``scan_clk[0]`` lie within 0.547 ns of their mean (limit 1.2 ns), those of the
-phase ``scan_clk[4]`` within 0.244 ns; the other phases have no port registers
+port register, and all 5,542 lie within 0.403 ns of the mean. The ``hk_clk``
+port registers lie within 0.044 ns. In shift the port registers of
+``scan_clk[0]`` lie within 0.554 ns of their mean (limit 1.2 ns), those of the
+phase ``scan_clk[4]`` within 0.255 ns; the other phases have no port registers
 in shift. Sign-off takes the mean midway between the early and late arrivals,
-4.852 ns for ``clk`` at the slow corner.
+4.871 ns for ``clk`` at the slow corner.
 
 In shift each phase reaches every register of the block (top and lanes)
 within the window below after its own edge at the pin. These figures are from
@@ -222,20 +220,24 @@ levels' netlists and parasitics and with the derates applied.
      - Window at the registers, slow
      - Window at the registers, fast
    * - ``scan_clk[0]``
-     - 3.338 to 4.666 ns
-     - 1.352 to 2.026 ns
+     - 3.298 to 4.645 ns
+     - 1.330 to 2.021 ns
    * - ``scan_clk[1]``
-     - 3.459 to 4.501 ns
-     - 1.419 to 1.881 ns
+     - 3.416 to 4.509 ns
+     - 1.408 to 1.882 ns
    * - ``scan_clk[2]``
-     - 3.159 to 4.077 ns
-     - 1.279 to 1.742 ns
+     - 3.152 to 4.062 ns
+     - 1.276 to 1.720 ns
    * - ``scan_clk[3]``
-     - 4.137 to 5.206 ns
-     - 1.736 to 2.235 ns
+     - 4.112 to 5.174 ns
+     - 1.704 to 2.228 ns
    * - ``scan_clk[4]``
-     - 3.004 to 3.990 ns
-     - 1.211 to 1.666 ns
+     - 3.619 to 4.696 ns
+     - 1.475 to 1.978 ns
+
+``scan_clk[4]`` passes a delay cell between its pin and its tree, about
+0.59 ns at the slow corner and 0.25 ns at the fast one, so that it reaches
+its registers after the late phase 3 with 6 ns to spare.
 
 The timing views of the block (Liberty) carry the arcs of every mode with the
 test controls left free. Set ``scan_mode``, ``scan_en`` and the clocks by case
@@ -367,45 +369,45 @@ slow and fast figures in every column.
    * - top
      - func
      - slow
-     - +0.122 (``nz_tvalid``)
-     - +3.185 (``nz_tready``)
-     - +0.492 (``nz_tdata[59]``)
-     - +0.415 (``res_tdata[11]``)
+     - +0.096 (``nz_tvalid``)
+     - +3.118 (``host_ready``)
+     - +0.503 (``nz_tdata[59]``)
+     - +0.406 (``res_tdata[11]``)
    * - top
      - func
      - fast
-     - +2.761 (``host_valid``)
-     - +3.706 (``host_ready``)
-     - +0.150 (``nz_tdata[59]``)
-     - +0.134 (``res_tdata[63]``)
+     - +2.719 (``nz_tvalid``)
+     - +3.634 (``host_ready``)
+     - +0.168 (``nz_tdata[59]``)
+     - +0.136 (``res_tdata[20]``)
    * - top
      - capture
      - slow
-     - +0.122 (``nz_tvalid``)
-     - +3.185 (``nz_tready``)
-     - +0.492 (``nz_tdata[59]``)
-     - +0.415 (``res_tdata[11]``)
+     - +0.096 (``nz_tvalid``)
+     - +3.118 (``host_ready``)
+     - +0.503 (``nz_tdata[59]``)
+     - +0.406 (``res_tdata[11]``)
    * - top
      - capture
      - fast
-     - +2.761 (``host_valid``)
-     - +3.706 (``host_ready``)
-     - +0.150 (``nz_tdata[59]``)
-     - +0.134 (``res_tdata[63]``)
+     - +2.719 (``nz_tvalid``)
+     - +3.633 (``host_ready``)
+     - +0.169 (``nz_tdata[59]``)
+     - +0.135 (``res_tdata[20]``)
    * - top
      - shift
      - slow
-     - +18.658 (``scan_in[8]``)
-     - +20.291 (``scan_out[8]``)
-     - +0.292 (``scan_in[2]``)
-     - +1.152 (``scan_out[3]``)
+     - +18.890 (``scan_in[8]``)
+     - +20.156 (``scan_out[8]``)
+     - +0.483 (``scan_in[6]``)
+     - +1.187 (``scan_out[3]``)
    * - top
      - shift
      - fast
-     - +21.861 (``scan_in[8]``)
-     - +22.560 (``scan_out[8]``)
-     - +0.053 (``scan_in[2]``)
-     - +0.438 (``scan_out[7]``)
+     - +21.922 (``scan_in[8]``)
+     - +22.490 (``scan_out[8]``)
+     - +0.156 (``scan_in[6]``)
+     - +0.479 (``scan_out[3]``)
    * - lane
      - func
      - slow
@@ -424,7 +426,7 @@ slow and fast figures in every column.
      - capture
      - slow
      - +1.038 (``scan_en``)
-     - +2.325 (``sq_pop``)
+     - +2.219 (``scan_out[0]``)
      - +0.161 (``ret_lane[13]``)
      - +0.594 (``xret_tag[8]``)
    * - lane
@@ -450,12 +452,11 @@ slow and fast figures in every column.
      - +0.418 (``scan_out[5]``)
 
 The resets are left out, because they have no budget. In capture,
-``scan_en`` reaches the top's flops with at least +0.453 ns of setup at the
-slow corner and +0.220 ns of hold at the fast corner. Its path on into the
+``scan_en`` reaches the top's flops with at least +0.354 ns of setup at the
+slow corner and +0.208 ns of hold at the fast corner. Its path on into the
 lanes is timed flat, as described under Capture below. Over all paths, port
-paths included, the least margins of the runs are +0.092 ns of setup and
-+0.027 ns of hold at the top, apart from the shift hold path that misses by
-0.010 ns, and +0.921 ns and +0.042 ns in the lane.
+paths included, the least margins of the runs are +0.081 ns of setup and
++0.035 ns of hold at the top, and +0.921 ns and +0.042 ns in the lane.
 
 Test
 ----
@@ -504,12 +505,9 @@ Hold ``scan_mode`` and ``scan_en`` high and ``clk`` and ``hk_clk`` low.
 Drive the five ``scan_clk`` phases in a 40 ns period, phase 0 first, each
 rising 8 ns after the one before it. The specification asks for at least 6 ns
 between phases at the flops. With edges exactly 8 ns apart at the pins, the
-block leaves only 5.798 ns from phase 3 to phase 4 at the slow corner (``make
-phase-spacing``), because phase 3 reaches its flops latest. The other pairs
-leave 6.658 ns or more. Moving your ``scan_clk[4]`` edge 0.202 ns or more
-later than 8 ns after ``scan_clk[3]`` would restore 6 ns, since phase 4 to
-phase 0 leaves 7.348 ns. That follows from these figures, and no run has
-checked it.
+block leaves at least 6.446 ns between phases at the slow corner, from phase 3
+to phase 4, and 7.247 ns at the fast corner (``make phase-spacing``), so the
+spacing of your edges may fall short of 8 ns by up to 0.446 ns.
 While shifting, the memories are disabled and the functional outputs follow
 the chain contents.
 
@@ -610,24 +608,14 @@ the fast corner uses them.
    * - ``make signoff``
      - ``handoff``, then ``signoff`` at both levels and every own check
 
-A rebuild from the sources took 4 h 26 min for release 1.1
-(``runs/release_1_1.rst``).
+A rebuild from the sources took 3 h 54 min for release 1.1.1
+(``runs/release_1_1_1.rst``).
 
 Open items and what was not checked
 -----------------------------------
 
-``signoff/pending`` lists what is open:
-
-* one hold path in shift at the fast corner, -0.010 ns from
-  ``u_host_if.queue_count[7][21]_reg`` to the scan input of
-  ``reg_rdata[25]_reg``, in the top's sign-off run and in flat timing (``make
-  flat-timing``), which otherwise passes every mode at both corners (setup
-  +0.037 ns, hold +0.027 ns at least),
-* the phase spacing in shift, 5.798 ns from phase 3 to phase 4 at the slow
-  corner (``make phase-spacing``, at least 6 ns asked for).
-
-No hand-off (``make handoff``) was built from these databases.
-
+``signoff/pending`` is empty: nothing is open at release 1.1.1. The figures
+of this note come from the hand-off of that release's clean ``make signoff``.
 
 These were not checked:
 

@@ -546,12 +546,11 @@ last in their phase segment, so the chains cross from the core tree into the
 housekeeping tree and never back.
 
 The table below gives the trees as built by the clean ``make signoff`` of
-commit 8726527, from that run's sign-off reports
-(``runs/signoff_run_8726527.rst``). Each figure is the mean
-arrival at the level's own registers after the level's clock pin, with the
-spread from the earliest to the latest register in brackets. For a lane the
-arrival counts from the lane's pins. These are release 1.1's trees; the
-rebuilt lane's are in ``runs/lane_clock_leaves.rst``.
+release 1.1.1, from ``make clock-report`` on that run's sign-off runs
+(``runs/release_1_1_1.rst``). Each figure is the mean arrival at the level's
+own registers after the level's clock pin, with the spread from the earliest
+to the latest register in brackets. For a lane the arrival counts from the
+lane's pins. The top's ``scan_clk[4]`` includes its root delay.
 
 .. list-table::
    :header-rows: 1
@@ -563,24 +562,24 @@ rebuilt lane's are in ``runs/lane_clock_leaves.rst``.
      - Fast corner
    * - lane
      - ``clk``
-     - 2.310 ns (0.532)
-     - 0.942 ns (0.226)
+     - 1.859 ns (0.646)
+     - 0.759 ns (0.264)
    * - lane
      - ``scan_clk[0]`` to ``[4]``
-     - 1.540 to 2.202 ns (at most 0.412)
-     - 0.629 to 0.894 ns (at most 0.175)
+     - 1.606 to 2.011 ns (at most 0.410)
+     - 0.640 to 0.811 ns (at most 0.146)
    * - top
      - ``clk``
-     - 5.114 ns (0.604)
-     - 2.210 ns (0.308)
+     - 5.116 ns (0.773)
+     - 2.218 ns (0.360)
    * - top
      - ``hk_clk``
-     - 3.995 ns (0.103)
-     - 1.766 ns (0.047)
+     - 4.161 ns (0.088)
+     - 1.834 ns (0.045)
    * - top
      - ``scan_clk[0]`` to ``[4]``
-     - 3.664 to 4.055 ns (at most 0.720)
-     - 1.535 to 1.776 ns (at most 0.324)
+     - 3.895 to 4.882 ns (at most 0.997)
+     - 1.648 to 2.114 ns (at most 0.462)
 
 In release 1.0, before the phase balance, the top's ``clk`` tree read
 4.774 ns (1.077) and its scan clocks 3.637 to 3.868 ns (at most 1.899) at the
@@ -588,16 +587,15 @@ slow corner.
 
 The phases rise 8 ns apart at the pins, and the spacing at the flops is 8 ns
 less the difference between the latest clock arrival of one phase and the
-earliest of the next. ``make phase-spacing`` measured it in that run,
-with both levels in one timer session and the derates applied. The least
-spacing is 6.655 ns within the top, 7.151 ns within a lane and 6.655 ns
-across the whole block at the slow corner (7.344, 7.636 and 7.327 ns at the
-fast corner), against the specification's 6 ns; the least is from phase 0,
-whose housekeeping registers take their clock up to 4.712 ns after the edge,
-to phase 1, which reaches the top's registers from 3.367 ns. Release 1.0 read
-5.879 ns across the block, with lanes 1 and 2 taking their scan clocks early;
-the repair stage's tune now lines the lanes' registers up with the top's in
-each phase.
+earliest of the next. ``make phase-spacing`` measured it in the clean ``make
+signoff`` of release 1.1.1 (``runs/release_1_1_1.rst``), with both levels in
+one timer session and the derates applied. The least spacing is 6.500 ns
+within the top, 6.541 ns within a lane in place and 6.446 ns across the whole
+block at the slow corner (7.327, 7.406 and 7.247 ns at the fast corner),
+against the specification's 6 ns. The least is from phase 3, which reaches
+the top's registers up to 5.174 ns after its edge, to phase 4, which reaches
+them from 3.619 ns behind its root delay; from phase 4 to phase 0 the block
+leaves 6.602 ns.
 
 The functional constraints hold the scan clocks and ``scan_mode`` at 0, so no
 repair buffers their nets. After placement the top's flow builds a chain of
@@ -983,14 +981,14 @@ rail, with each lane copy drawing the power of the lane's own analysis.
    * - top
      - functional
      - 1.1%, 13.2 mV
-     - 0.881%, 10.57 mV at 174.0 mW
+     - 0.883%, 10.59 mV at 174.1 mW
    * - top
      - shift
      - 1.375%, 16.5 mV
-     - 0.404%, 4.85 mV at 84.32 mW
+     - 0.404%, 4.85 mV at 84.33 mW
 
-The functional figures are from the sign-off runs of
-``runs/repair_layout.rst``, over the workload run's ``SCATTER`` beats (19,866
+The functional figures are from the sign-off runs of the clean ``make
+signoff`` of release 1.1.1 (``runs/release_1_1_1.rst``), over the workload run's ``SCATTER`` beats (19,866
 to 36,840 ns), and the shift figures from ``make shift-ir-lane`` and
 ``shift-ir-top`` on the same databases. The drops are estimates, because
 the power is computed at the typical corner from a simulation without cell

@@ -272,8 +272,8 @@ Implementation checks
 does not measure. Each runs on the final (repaired) databases from
 ``make signoff`` or on its own, and each has a ``-bad`` target that spoils its
 input and passes only when the check fails on that spoil. The figures are
-from the clean ``make signoff`` of commit 8726527
-(``runs/signoff_run_8726527.rst``).
+from the clean ``make signoff`` of release 1.1.1
+(``runs/release_1_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -288,20 +288,20 @@ from the clean ``make signoff`` of commit 8726527
    * - ``shift-ir-lane``, ``shift-ir-top``
      - static drop in shift at most 0.625% (lane) and 1.375% (top), with the
        random-fill activity at the typical corner
-     - lane 0.025% (VSS, 0.30 mV) at 14.2 mW, top 0.442% (VSS, 5.30 mV) at
-       90.9 mW
+     - lane 0.019% (VSS, 0.23 mV) at 12.1 mW, top 0.404% (VSS, 4.85 mV) at
+       84.3 mW
    * - ``phase-spacing``
      - from the latest flop of a phase to the earliest of the next, at least
        6 ns, with derates
-     - pass: least 6.655 ns in the top, 7.151 ns in a lane, 6.655 ns flat
-       (slow corner, phase 0 to phase 1); release 1.0 failed at 5.879 ns
+     - pass: least 6.500 ns in the top, 6.541 ns in a lane in place,
+       6.446 ns flat (slow corner, phase 3 to phase 4)
    * - ``hold-buffer-area``
      - hold buffers under 10% of the standard-cell area
-     - lane 691 buffers, 2.59%; top 2,377 buffers, 5.31%
+     - lane 715 buffers, 2.81%; top 2,627 buffers, 5.64%
    * - ``top-floorplan-check``
      - lanes in a row along the south edge, R0, MY, R0, MY, channels of at
        most 30 um, pins on their edges, lane utilization 56%
-     - pass, channels 20.16 um, lane 55.93%
+     - pass, channels 20.16 um, lane 56.07%
    * - ``top-tm2-check``
      - 5 um between TopMetal2 lines wider than 5 um that run side by side for
        over 50 um
@@ -309,11 +309,10 @@ from the clean ``make signoff`` of commit 8726527
    * - ``flat-timing``
      - no negative slack with both levels' netlists and parasitics in one
        session, every mode, slow and fast
-     - pass: setup +0.150 ns (func and capture, slow), hold +0.015 ns
-       (fast), capture setup into the lanes +0.580 ns
+     - pass: setup +0.017 ns (capture, slow), hold +0.035 ns (fast),
+       setup into the lanes +1.188 ns
 
 In the shift IR check at the top, each lane copy draws the power of the
 lane's own shift analysis at its supply pins. Where that current is drawn
 inside the lane is left to the lane's own analysis, and the two drops add
-(0.30 mV and 5.26 mV against the 24 mV budget). Inside a lane, flat hold reads
-1 ps worse than the lane alone.
+(0.23 mV and 4.85 mV against the 24 mV budget).

@@ -241,6 +241,33 @@ follows the table.
      - 0
      - 0
      - 759,769 um2, 35,988 cells; 174.0 mW block on the ``SCATTER`` window
+   * - top, touch-ups in every mode, gate clock delay and ``scan_clk[4]``
+       root delay (trial on run 3's database)
+     - routed; ``signoff --only slack,clocks,electrical`` passed, flat
+       timing and phase spacing passed
+     - +0.097
+     - 0
+     - +0.035
+     - 0
+     - not run
+     - phase spacing 6.446 ns flat; capture port skew 0.405 ns
+   * - lane, clean ``make signoff``, release 1.1.1
+     - routed, GDS, signoff PASS (30 checks)
+     - +0.921
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 414,921 um2, 56.07%; 23.90 mW on the ``SCATTER`` window
+   * - top, clean ``make signoff``, release 1.1.1
+     - routed, GDS; in ``make signoff`` 30 passed, ``record`` failed; after
+       ``--record`` on the same databases, SIGNOFF PASS
+     - +0.081
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 759,960 um2, 36,006 cells; 174.1 mW block on the ``SCATTER`` window
 
 Records
 -------
@@ -275,3 +302,4 @@ Records
    top_repair_1_2
    mac_empty_rows
    repair_layout
+   release_1_1_1
