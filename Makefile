@@ -63,7 +63,7 @@ early: lane-place-gp
 	signoff run signoff/iona_spmv.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 # What CI runs on every landing
-check: test cases-check xprop xprop-bad bench bench-directed lane-place-gp lane-check lane-check-bad early
+check: test cases-check xprop xprop-bad chain-balance-bad bench bench-directed lane-place-gp lane-check lane-check-bad early
 
 # Both levels to GDS, the lane first, since the top reads its views
 lane-build:
@@ -85,7 +85,7 @@ handoff: top-build
 
 # The project's own checks on the final databases, each beside the run that shows it failing on a bad input
 OWN_CHECKS = lane-check lane-check-bad top-floorplan-check top-floorplan-check-bad top-tm2-check top-tm2-check-bad \
-  xprop xprop-bad scan-sim-lane scan-sim-top scan-sim-bad shift-ir-lane shift-ir-top shift-ir-bad \
+  xprop xprop-bad scan-sim-lane scan-sim-top scan-sim-bad chain-balance chain-balance-bad shift-ir-lane shift-ir-top shift-ir-bad \
   hold-buffer-area hold-buffer-area-bad flat-timing flat-timing-bad phase-spacing phase-spacing-bad \
   antenna-check antenna-check-bad
 

@@ -149,12 +149,12 @@ the table. Budgets count from the mean clock arrival at the registers.
      - shift clock phases 0 to 4
    * - ``scan_in``
      - in
-     - 32
+     - 33
      - phase clocks
      - chain inputs
    * - ``scan_out``
      - out
-     - 32
+     - 33
      - phase clocks
      - chain outputs, low while ``scan_mode`` is low
 
@@ -626,6 +626,7 @@ memories are disabled. The reset synchronizers are bypassed in scan mode, so
 ``rst_n`` and ``hk_rst_n`` act directly, and you hold both steady while you
 pulse the clocks.
 
-There are 32 chains. Chains 0 to 7 are in the top level. Chains 8 to 31 are in
+There are 33 chains. Chains 0 to 8 are in the top level. Chains 9 to 32 are in
 the four lanes, six each, lane 0 first. Each chain shifts its phase 4 flops
-first and its phase 0 flops last.
+first and its phase 0 flops last. Every chain holds at most 800 flops, and the
+longest at most a tenth more than the shortest.

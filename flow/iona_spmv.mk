@@ -14,6 +14,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 TOP_LANE_CONFIG = $(abspath flow/iona_lane/config.mk)
 TOP_LANE_RESULTS = $(abspath build/flow/iona_lane/results/ihp-sg13g2/iona_lane/base)
 TOP_LANE_ROUTED = $(abspath build/flow/iona_lane/views)
+# The lane's chain lengths from its stitching, which bound the top's chains
+TOP_LANE_CHAINS = $(abspath build/flow/iona_lane/reports/ihp-sg13g2/iona_lane/base/scan_chains.txt)
 TOP_LANE_VIEW_FILES = iona_lane.lef iona_lane.gds iona_lane_slow.lib iona_lane_fast.lib iona_lane_typ.lib
 TOP_LANE_DB ?= $(firstword $(wildcard $(addprefix $(TOP_LANE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb \
   3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
@@ -34,6 +36,7 @@ top-lane-views:
 	      NUM_CORES=4 run RUN_SCRIPT=$(abspath flow/iona_spmv/lane_views.tcl) RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
 	  done; \
 	fi
+	cp $(TOP_LANE_CHAINS) $(TOP_WORK)/lane_views/iona_lane_scan_chains.txt
 	ls -l $(TOP_WORK)/lane_views
 
 # Stages

@@ -6,7 +6,7 @@ SCAN_LANE_NETLIST ?= $(LANE_ECO_RESULTS)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
 SCAN_SIM = $(PYTHON) tests/scan/run_scan_sim.py --lane-netlist $(SCAN_LANE_NETLIST)
 
-.PHONY: scan-sim-lane scan-sim-top scan-sim-bad
+.PHONY: scan-sim-lane scan-sim-top scan-sim-bad chain-balance chain-balance-bad
 
 # Flush, capture and random fill of every chain, with the random-fill activity for shift-mode IR analysis
 scan-sim-lane:
@@ -39,3 +39,21 @@ scan-sim-bad:
 	grep "scan-rule\|FAIL" $(SCAN_WORK)/bad_scan_en.log
 	echo "scan-sim-bad: the early scan_en drop failed on the rule checker, as it must"
 	echo "scan-sim-bad: every bad run failed, PASS"
+
+# Every chain at the block's ports, traced through both final netlists and judged together: the RTL package's
+# count, at most 800 flops each, and the longest at most a tenth over the shortest
+CHAIN_BALANCE = $(PYTHON) tests/scan/chain_balance.py
+chain-balance:
+	$(CHAIN_BALANCE) --top-netlist $(SCAN_TOP_NETLIST) --lane-netlist $(SCAN_LANE_NETLIST) \
+	  --write $(SCAN_WORK)/chain_balance/chain_lengths.txt
+
+# The chain lengths of release 1.1.1's final netlists, eight top chains of 704 and 705 flops against the lanes'
+# 626 and 627, which must fail on the balance
+chain-balance-bad:
+	mkdir -p $(SCAN_WORK)/chain_balance
+	if $(CHAIN_BALANCE) --lengths tests/cases/chain_lengths_release_1_1_1.txt > $(SCAN_WORK)/chain_balance/bad.log 2>&1; then \
+	  cat $(SCAN_WORK)/chain_balance/bad.log; echo "chain-balance-bad: release 1.1.1's chains passed"; exit 1; fi
+	grep "FAIL\|chains of" $(SCAN_WORK)/chain_balance/bad.log
+	grep -q "FAIL the longest chain (705) is more than a tenth over the shortest (626)" $(SCAN_WORK)/chain_balance/bad.log || \
+	  { echo "chain-balance-bad: release 1.1.1's chains failed, but not on the balance"; exit 1; }
+	echo "chain-balance-bad: release 1.1.1's chains failed on the balance, as they must"

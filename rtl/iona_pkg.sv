@@ -26,7 +26,7 @@ package iona_pkg;
   // scan chains
   localparam int PHASES      = 5;
   localparam int LANE_CHAINS = 6;
-  localparam int TOP_CHAINS  = 8;
+  localparam int TOP_CHAINS  = 9;
   localparam int SCAN_CHAINS = TOP_CHAINS + LANES * LANE_CHAINS;
 
   // register map

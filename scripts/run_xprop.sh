@@ -18,7 +18,8 @@ yosys -q -p "read_liberty -lib $sram_lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p2
 
 # Compile with the kit's SRAM models
 echo "xprop: compiling with Icarus"
-iverilog -g2012 -o "$out/xprop.vvp" -s iona_xprop_tb tests/xprop/iona_xprop_tb.sv "$out/iona_spmv_elab.v" \
+chains=$(python3 -c "import re; t = open('rtl/iona_pkg.sv').read(); v = lambda n: int(re.search(r'localparam int ' + n + r'\s*=\s*(\d+);', t).group(1)); print(v('TOP_CHAINS') + v('LANES') * v('LANE_CHAINS'))")
+iverilog -g2012 -o "$out/xprop.vvp" -s iona_xprop_tb -Piona_xprop_tb.CHAINS=$chains tests/xprop/iona_xprop_tb.sv "$out/iona_spmv_elab.v" \
   "$sram_v/RM_IHPSG13_1P_512x16_c2_bm_bist.v" "$sram_v/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram_v/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram_v/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram_v/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" 2> "$out/iverilog.log" || { cat "$out/iverilog.log"; exit 1; }

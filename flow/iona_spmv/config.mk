@@ -17,6 +17,8 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/iona_lane_slow.lib
 export SLOW_LIB_FILES += $(LANE_VIEWS)/iona_lane_slow.lib
 export FAST_LIB_FILES += $(LANE_VIEWS)/iona_lane_fast.lib
 export TYP_LIB_FILES += $(LANE_VIEWS)/iona_lane_typ.lib
+# The lane's chain lengths as stitched, which bound the top's chains
+export LANE_SCAN_CHAINS ?= $(LANE_VIEWS)/iona_lane_scan_chains.txt
 
 # Merge the lane's layout into the top's GDS once its routed views bring one. Until then the partitions stay
 # empty in the GDS, and the merge says so instead of stopping.
@@ -91,7 +93,7 @@ $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
 $(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TOP_DIR)/memory_registers.tcl $(TOP_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl \
-  $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/tie_share.tcl $(TOP_DIR)/placement_gate.tcl
+  $(COMMON_DIR)/port_buffers.tcl $(COMMON_DIR)/tie_share.tcl $(TOP_DIR)/placement_gate.tcl $(LANE_SCAN_CHAINS)
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(TOP_DIR)/scan_distribution.tcl $(TOP_DIR)/scan_nets.tcl \
   $(TOP_DIR)/chains.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(COMMON_DIR)/clock_balance.tcl $(POST_CTS_TCL) $(COMMON_DIR)/report_clock_tree.tcl $(COMMON_DIR)/clock_fanout.tcl \

@@ -77,19 +77,35 @@ foreach entry $partition_ports {
   $bterm rename $name
 }
 
-# Check the chains against the lane's: at most 800 flops each, and within a tenth of its chain length
-set lane_chain 681.5
-set report [open $::env(REPORTS_DIR)/scan_chains.txt r]
-gets $report
-set shortest 1000000
-set longest 0
-while {[gets $report line] >= 0} {
-  set length [lindex $line 1]
-  set shortest [expr {min($shortest, $length)}]
-  set longest [expr {max($longest, $length)}]
+# Check the chains against the lane's as built: every chain of both levels at most 800 flops, and the longest
+# within a tenth of the shortest. The lane's chain lengths come from its own stitching report, which
+# top-lane-views copies beside its views.
+proc chain_lengths { path } {
+  if { ![file exists $path] } {
+    utl::error FLW 942 "No chain report $path"
+  }
+  set report [open $path r]
+  gets $report
+  set lengths {}
+  while { [gets $report line] >= 0 } {
+    if { [llength $line] < 2 || ![string is integer -strict [lindex $line 1]] } {
+      utl::error FLW 943 "Unreadable line in $path: $line"
+    }
+    lappend lengths [lindex $line 1]
+  }
+  close $report
+  if { [llength $lengths] == 0 } {
+    utl::error FLW 944 "No chain in $path"
+  }
+  return $lengths
 }
-close $report
-puts "Scan: top chains hold $shortest to $longest flops"
-if {$longest > 800 || $longest > 1.1 * $lane_chain || $shortest < 0.9 * $lane_chain} {
-  utl::error FLW 941 "Top chains of $shortest to $longest flops miss the lane's $lane_chain by more than a tenth"
+set top_lengths [chain_lengths $::env(REPORTS_DIR)/scan_chains.txt]
+set lane_lengths [chain_lengths $::env(LANE_SCAN_CHAINS)]
+set all_lengths [concat $top_lengths $lane_lengths]
+set shortest [tcl::mathfunc::min {*}$all_lengths]
+set longest [tcl::mathfunc::max {*}$all_lengths]
+puts "Scan: top chains hold [tcl::mathfunc::min {*}$top_lengths] to [tcl::mathfunc::max {*}$top_lengths] flops,\
+  the lane's [tcl::mathfunc::min {*}$lane_lengths] to [tcl::mathfunc::max {*}$lane_lengths]"
+if { $longest > 800 || $longest > 1.1 * $shortest } {
+  utl::error FLW 941 "Chains of $shortest to $longest flops: more than 800, or the longest more than a tenth over the shortest"
 }

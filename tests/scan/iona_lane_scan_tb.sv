@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 module iona_lane_scan_tb;
 
-  localparam int CHAINS = 6;
+  // Chains at the ports; the scan shift script sets it from the RTL package
+  parameter int CHAINS = 6;
 
   logic              clk;
   logic              scan_mode;

@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 module iona_spmv_scan_tb;
 
-  localparam int CHAINS = 32;
+  // Chains at the ports; the scan shift script sets it from the RTL package
+  parameter int CHAINS = 33;
 
   logic              clk;
   logic              scan_mode;

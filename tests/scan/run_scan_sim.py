@@ -14,7 +14,20 @@ import scan_chains  # noqa: E402
 
 TESTS = Path(__file__).resolve().parent
 SHIFT_PERIOD_PS = 40000
-CHAINS = {"iona_lane": 6, "iona_spmv": 32}
+PACKAGE = TESTS.parent.parent / "rtl" / "iona_pkg.sv"
+
+
+def package_value(name):
+    """Read an integer parameter of the RTL package."""
+    found = re.search(rf"localparam int {name}\s*=\s*(\d+);", PACKAGE.read_text())
+    if not found:
+        raise SystemExit(f"scan-sim: ERROR {PACKAGE} has no integer {name}")
+    return int(found.group(1))
+
+
+# Chains at each level's ports, from the RTL package
+CHAINS = {"iona_lane": package_value("LANE_CHAINS"),
+          "iona_spmv": package_value("TOP_CHAINS") + package_value("LANES") * package_value("LANE_CHAINS")}
 LANE_MACROS = ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 OWN_MACROS = {"iona_lane": LANE_MACROS, "iona_spmv": ["RM_IHPSG13_2P_256x32_c2_bm_bist"]}
 
@@ -282,7 +295,7 @@ def main():
     sources = [TESTS / f"{level}_scan_tb.sv", TESTS / "iona_scan_sequence.sv", TESTS / "iona_scan_rule.sv"]
     binary = run_dir / "scan.vvp"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DSCAN_TB={level}_scan_tb", "-o", str(binary),
-               "-s", f"{level}_scan_tb"]
+               "-s", f"{level}_scan_tb", f"-P{level}_scan_tb.CHAINS={CHAINS[level]}"]
     command += [str(path) for path in sources + models + simulated]
     say(f"compiling {len(simulated)} netlists with Icarus")
     compiled = subprocess.run(command, capture_output=True, text=True)

@@ -2,6 +2,9 @@
 `timescale 1ns/1ps
 module iona_xprop_tb;
 
+  // Chains at the ports; run_xprop.sh sets it from the RTL package
+  parameter int CHAINS = 33;
+
   logic         clk = 1'b0;
   logic         hk_clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -19,7 +22,7 @@ module iona_xprop_tb;
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [4:0]   scan_clk = '0;
-  logic [31:0]  scan_in = '0;
+  logic [CHAINS-1:0] scan_in = '0;
 
   wire          nz_tready;
   wire          res_tvalid;
@@ -29,7 +32,7 @@ module iona_xprop_tb;
   wire          host_ready;
   wire          reg_ack;
   wire [31:0]   reg_rdata;
-  wire [31:0]   scan_out;
+  wire [CHAINS-1:0]   scan_out;
 
   integer       cycle;
   integer       failures = 0;
