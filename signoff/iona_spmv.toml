@@ -98,7 +98,7 @@ reason = "in scan mode the reset synchronizers and retiming registers are bypass
 
 [[crossing]]
 scheme = "other"
-from = ["u_reg_if.*", "u_hk_core_reset.*", "reg_rdata[*]_reg"]
+from = ["u_reg_if.*", "u_hk_core_reset.*"]
 modes = ["capture", "shift"]
 reason = "a capture pulses clk or hk_clk, never both, so a register that crosses between them is steady while the other side captures"
 

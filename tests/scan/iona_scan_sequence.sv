@@ -61,6 +61,10 @@ module iona_scan_sequence #(
       $display("scan-sim %s: ERROR history of %0d shift cycles exhausted", LEVEL, HISTORY);
       $finish(1);
     end
+    if ($isunknown(data)) begin
+      $display("scan-sim %s: ERROR shift cycle %0d sends an unknown bit, %b", LEVEL, cycle, data);
+      failures = failures + 1;
+    end
     seen[cycle] = scan_out;
     sent[cycle] = data;
     scan_in = data;
@@ -77,10 +81,13 @@ module iona_scan_sequence #(
     end
   endtask
 
+  // One random bit for every chain, from as many 32-bit draws as the chains need
   function automatic logic [CHAINS-1:0] random_word();
-    logic [31:0] word;
-    word = $random(seed);
-    return word[CHAINS-1:0];
+    logic [((CHAINS + 31) / 32) * 32 - 1:0] words;
+    for (int draw = 0; draw < (CHAINS + 31) / 32; draw++) begin
+      words[draw * 32 +: 32] = $random(seed);
+    end
+    return words[CHAINS-1:0];
   endfunction
 
   // Read the chain lengths traced from the netlist
