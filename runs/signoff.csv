@@ -21,17 +21,17 @@ iona_spmv,bench_cycles,4091
 iona_spmv,bench_random_nz_per_kcycle,3936
 iona_spmv,bench_stream_end_ns,36840.3
 iona_spmv,bench_stream_start_ns,19866.4
-iona_spmv,cell_area_um2,759960
+iona_spmv,cell_area_um2,739671
 iona_spmv,core_area_um2,7.25896e+06
 iona_spmv,die_area_um2,7.67961e+06
-iona_spmv,excepted_endpoints,27456
+iona_spmv,excepted_endpoints,27450
 iona_spmv,exceptions,28
-iona_spmv,hold_slack_ns,0.035113
+iona_spmv,hold_slack_ns,0.032992
 iona_spmv,max_delays_ns,73.88
 iona_spmv,multicycles,5
 iona_spmv,period_ns,8.47
-iona_spmv,power_mw,174.134
-iona_spmv,setup_slack_ns,0.081161
-iona_spmv,synth_cells,20546
-iona_spmv,timed_endpoints,48865
-iona_spmv,wire_length_um,4.77892e+06
+iona_spmv,power_mw,171.13
+iona_spmv,setup_slack_ns,0.124931
+iona_spmv,synth_cells,20547
+iona_spmv,timed_endpoints,48867
+iona_spmv,wire_length_um,4.71792e+06
