@@ -7,10 +7,10 @@ Iona-SPMV is delivered as one hard block, ``iona_spmv``, 4,979.52 by
 gives what your chip must provide around it. The behaviour at the ports is
 specified in the interface document.
 
-This note describes release 1.1.1 (commit 8c21dca), built by one clean
-``make signoff`` as ``runs/release_1_1_1.rst`` records. Both levels pass their
-whole ``signoff`` run on its databases (SIGNOFF PASS), and every own check
-passes. The outline,
+This note describes release 1.1.2 (commit 4dd3300), built by ``make
+signoff`` from an empty ``build/`` as ``runs/release_1_1_2.rst`` records. Both
+levels pass their whole ``signoff`` run on its databases (SIGNOFF PASS), and
+every own check passes. The outline,
 the rails and taps, the IR drop, the clock latency and skew, the port slacks
 and the closing figures come from that run's sign-off runs, own checks and
 hand-off. What was not checked is listed at the end.
@@ -132,15 +132,15 @@ run (``test=workload``), and sign-off checks it at the run's own power against
      - 0.23 mV (``VSS``) at 12.10 mW
    * - top
      - 16.5 mV
-     - 10.59 mV (``VSS``) at 174.1 mW
-     - 4.85 mV (``VSS``) at 84.32 mW
+     - 10.54 mV (``VSS``) at 171.1 mW
+     - 4.84 mV (``VSS``) at 83.05 mW
 
 The functional figures are from the sign-off runs of both levels, with power
 taken over the workload run's ``SCATTER`` beats (19,866 to 36,840 ns), and the
 shift figures from ``make shift-ir-lane`` and ``shift-ir-top``. Scaled to 1.25
-times the power, the functional drops are 1.43 mV and 13.24 mV, so the block
-uses 14.67 mV of the 24 mV in the functional case and 5.08 mV in shift. The
-174.1 mW of the top includes its four lanes, about 145 mA from each rail. These
+times the power, the functional drops are 1.43 mV and 13.17 mV, so the block
+uses 14.60 mV of the 24 mV in the functional case and 5.07 mV in shift. The
+171.1 mW of the top includes its four lanes, about 143 mA from each rail. These
 power and drop figures are estimates. They come from a simulation without
 cell delays at the typical corner, so glitch power is left out, the SRAMs'
 power comes from their typical Liberty tables, and the SRAMs' current is
@@ -189,23 +189,23 @@ a port.
      - Mean arrival (earliest, latest), fast
    * - ``clk``
      - 5,542
-     - 5.116 ns (4.767, 5.539)
-     - 2.218 ns (2.033, 2.393)
+     - 4.622 ns (4.242, 4.998)
+     - 1.988 ns (1.778, 2.138)
    * - ``hk_clk``
      - 96
-     - 4.161 ns (4.119, 4.207)
-     - 1.834 ns (1.811, 1.856)
+     - 4.311 ns (4.271, 4.346)
+     - 1.903 ns (1.880, 1.922)
 
 The lanes' registers are balanced against the top's through the lanes'
 timing views. In functional mode every register on a ``clk`` port path lies
-within 0.280 ns of the mean at the slow corner (the specification's limit is
+within 0.257 ns of the mean at the slow corner (the specification's limit is
 0.5 ns). In capture every scan flop takes ``scan_en``, so every register is a
-port register, and all 5,542 lie within 0.403 ns of the mean. The ``hk_clk``
-port registers lie within 0.044 ns. In shift the port registers of
-``scan_clk[0]`` lie within 0.554 ns of their mean (limit 1.2 ns), those of the
-phase ``scan_clk[4]`` within 0.255 ns; the other phases have no port registers
+port register, and all 5,542 lie within 0.362 ns of the mean. The ``hk_clk``
+port registers lie within 0.038 ns. In shift the port registers of
+``scan_clk[0]`` lie within 0.433 ns of their mean (limit 1.2 ns), those of the
+phase ``scan_clk[4]`` within 0.112 ns; the other phases have no port registers
 in shift. Sign-off takes the mean midway between the early and late arrivals,
-4.871 ns for ``clk`` at the slow corner.
+4.401 ns for ``clk`` at the slow corner.
 
 In shift each phase reaches every register of the block (top and lanes)
 within the window below after its own edge at the pin. These figures are from
@@ -220,20 +220,20 @@ levels' netlists and parasitics and with the derates applied.
      - Window at the registers, slow
      - Window at the registers, fast
    * - ``scan_clk[0]``
-     - 3.298 to 4.645 ns
-     - 1.330 to 2.021 ns
+     - 3.584 to 4.824 ns
+     - 1.463 to 2.104 ns
    * - ``scan_clk[1]``
-     - 3.416 to 4.509 ns
-     - 1.408 to 1.882 ns
+     - 3.543 to 4.615 ns
+     - 1.449 to 1.894 ns
    * - ``scan_clk[2]``
-     - 3.152 to 4.062 ns
-     - 1.276 to 1.720 ns
+     - 3.041 to 3.809 ns
+     - 1.227 to 1.602 ns
    * - ``scan_clk[3]``
-     - 4.112 to 5.174 ns
-     - 1.704 to 2.228 ns
+     - 3.479 to 4.400 ns
+     - 1.416 to 1.916 ns
    * - ``scan_clk[4]``
-     - 3.619 to 4.696 ns
-     - 1.475 to 1.978 ns
+     - 3.683 to 4.764 ns
+     - 1.495 to 1.977 ns
 
 ``scan_clk[4]`` passes a delay cell between its pin and its tree, about
 0.59 ns at the slow corner and 0.25 ns at the fast one, so that it reaches
@@ -369,45 +369,45 @@ slow and fast figures in every column.
    * - top
      - func
      - slow
-     - +0.096 (``nz_tvalid``)
-     - +3.118 (``host_ready``)
-     - +0.503 (``nz_tdata[59]``)
-     - +0.406 (``res_tdata[11]``)
+     - +0.310 (``nz_tvalid``)
+     - +3.026 (``host_ready``)
+     - +0.522 (``reg_wdata[7]``)
+     - +0.421 (``res_tdata[62]``)
    * - top
      - func
      - fast
-     - +2.719 (``nz_tvalid``)
-     - +3.634 (``host_ready``)
-     - +0.168 (``nz_tdata[59]``)
-     - +0.136 (``res_tdata[20]``)
+     - +2.818 (``host_valid``)
+     - +3.598 (``host_ready``)
+     - +0.178 (``reg_wdata[7]``)
+     - +0.121 (``res_tdata[59]``)
    * - top
      - capture
      - slow
-     - +0.096 (``nz_tvalid``)
-     - +3.118 (``host_ready``)
-     - +0.503 (``nz_tdata[59]``)
-     - +0.406 (``res_tdata[11]``)
+     - +0.310 (``nz_tvalid``)
+     - +3.026 (``host_ready``)
+     - +0.522 (``reg_wdata[7]``)
+     - +0.421 (``res_tdata[62]``)
    * - top
      - capture
      - fast
-     - +2.719 (``nz_tvalid``)
-     - +3.633 (``host_ready``)
-     - +0.169 (``nz_tdata[59]``)
-     - +0.135 (``res_tdata[20]``)
+     - +2.818 (``host_valid``)
+     - +3.598 (``host_ready``)
+     - +0.178 (``reg_wdata[7]``)
+     - +0.121 (``res_tdata[59]``)
    * - top
      - shift
      - slow
-     - +18.890 (``scan_in[8]``)
-     - +20.156 (``scan_out[8]``)
-     - +0.483 (``scan_in[6]``)
-     - +1.187 (``scan_out[3]``)
+     - +19.274 (``scan_in[9]``)
+     - +20.187 (``scan_out[9]``)
+     - +0.229 (``scan_in[6]``)
+     - +1.008 (``scan_out[5]``)
    * - top
      - shift
      - fast
-     - +21.922 (``scan_in[8]``)
-     - +22.490 (``scan_out[8]``)
-     - +0.156 (``scan_in[6]``)
-     - +0.479 (``scan_out[3]``)
+     - +22.043 (``scan_in[9]``)
+     - +22.533 (``scan_out[9]``)
+     - +0.059 (``scan_in[6]``)
+     - +0.414 (``scan_out[5]``)
    * - lane
      - func
      - slow
@@ -452,11 +452,11 @@ slow and fast figures in every column.
      - +0.418 (``scan_out[5]``)
 
 The resets are left out, because they have no budget. In capture,
-``scan_en`` reaches the top's flops with at least +0.354 ns of setup at the
-slow corner and +0.208 ns of hold at the fast corner. Its path on into the
+``scan_en`` reaches the top's flops with at least +0.573 ns of setup at the
+slow corner and +0.302 ns of hold at the fast corner. Its path on into the
 lanes is timed flat, as described under Capture below. Over all paths, port
-paths included, the least margins of the runs are +0.081 ns of setup and
-+0.035 ns of hold at the top, and +0.921 ns and +0.042 ns in the lane.
+paths included, the least margins of the runs are +0.125 ns of setup and
++0.033 ns of hold at the top, and +0.921 ns and +0.042 ns in the lane.
 
 Test
 ----
@@ -471,10 +471,10 @@ Hold ``scan_mode``, ``scan_en`` and every ``scan_clk`` low, and tie every
 Chains
 ~~~~~~
 
-There are 32 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Each chain
+There are 33 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Each chain
 shifts its phase 4 flops first and its phase 0 flops last. The scan shift
 simulation of the final netlists (``make scan-sim-top``) traced these lengths
-and passed every chain.
+and passed every chain, and ``make chain-balance`` traced the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -483,20 +483,20 @@ and passed every chain.
    * - Chains
      - Level
      - Flops each
-   * - 0 to 5
+   * - 0 to 3
      - top
-     - 705
-   * - 6 and 7
+     - 627
+   * - 4 to 8
      - top
-     - 704
-   * - 8 to 12, 14 to 18, 20 to 24, 26 to 30
+     - 626
+   * - 9 to 13, 15 to 19, 21 to 25, 27 to 31
      - lanes 0 to 3, six chains each
      - 627
-   * - 13, 19, 25, 31
+   * - 14, 20, 26, 32
      - last chain of lanes 0 to 3
      - 626
 
-A full load or unload therefore takes 705 shift cycles, 28.2 us at 25 MHz.
+A full load or unload therefore takes 627 shift cycles, 25.08 us at 25 MHz.
 
 Shift
 ~~~~~
@@ -505,9 +505,9 @@ Hold ``scan_mode`` and ``scan_en`` high and ``clk`` and ``hk_clk`` low.
 Drive the five ``scan_clk`` phases in a 40 ns period, phase 0 first, each
 rising 8 ns after the one before it. The specification asks for at least 6 ns
 between phases at the flops. With edges exactly 8 ns apart at the pins, the
-block leaves at least 6.446 ns between phases at the slow corner, from phase 3
-to phase 4, and 7.247 ns at the fast corner (``make phase-spacing``), so the
-spacing of your edges may fall short of 8 ns by up to 0.446 ns.
+block leaves at least 6.426 ns between phases at the slow corner, from phase 1
+to phase 2, and 7.333 ns at the fast corner (``make phase-spacing``), so the
+spacing of your edges may fall short of 8 ns by up to 0.426 ns.
 While shifting, the memories are disabled and the functional outputs follow
 the chain contents.
 
@@ -539,7 +539,7 @@ each lane's ``scan_en`` pin, counted against the lane's mean clock arrival,
 and each lane keeps 6.91 ns for its own distribution. The split was made
 because flat timing across both levels, with each level given the whole
 window, missed capture setup by 0.467 ns at the slow corner from ``scan_en``
-into the lanes' clock gates. With the split, flat timing reads +1.090 ns of
+into the lanes' clock gates. With the split, flat timing reads +1.163 ns of
 capture setup into the lanes at the slow corner.
 
 Views
@@ -609,13 +609,14 @@ the fast corner uses them.
      - ``handoff``, then ``signoff`` at both levels and every own check
 
 A rebuild from the sources took 3 h 54 min for release 1.1.1
-(``runs/release_1_1_1.rst``).
+(``runs/release_1_1_1.rst``), and 4 h 3 min in two steps for release 1.1.2
+(``runs/release_1_1_2.rst``).
 
 Open items and what was not checked
 -----------------------------------
 
-``signoff/pending`` is empty: nothing is open at release 1.1.1. The figures
-of this note come from the hand-off of that release's clean ``make signoff``.
+``signoff/pending`` is empty: nothing is open at release 1.1.2. The figures
+of this note come from that release's ``make signoff`` and its hand-off.
 
 These were not checked:
 

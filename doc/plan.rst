@@ -545,9 +545,9 @@ shift sees it, since func and capture hold every ``scan_clk`` low. The housekeep
 last in their phase segment, so the chains cross from the core tree into the
 housekeeping tree and never back.
 
-The table below gives the trees as built by the clean ``make signoff`` of
-release 1.1.1, from ``make clock-report`` on that run's sign-off runs
-(``runs/release_1_1_1.rst``). Each figure is the mean arrival at the level's
+The table below gives the trees as built by the ``make signoff`` of
+release 1.1.2, from ``make clock-report`` on that run's sign-off runs
+(``runs/release_1_1_2.rst``). Each figure is the mean arrival at the level's
 own registers after the level's clock pin, with the spread from the earliest
 to the latest register in brackets. For a lane the arrival counts from the
 lane's pins. The top's ``scan_clk[4]`` includes its root delay.
@@ -570,16 +570,16 @@ lane's pins. The top's ``scan_clk[4]`` includes its root delay.
      - 0.640 to 0.811 ns (at most 0.146)
    * - top
      - ``clk``
-     - 5.116 ns (0.773)
-     - 2.218 ns (0.360)
+     - 4.622 ns (0.756)
+     - 1.988 ns (0.360)
    * - top
      - ``hk_clk``
-     - 4.161 ns (0.088)
-     - 1.834 ns (0.045)
+     - 4.311 ns (0.075)
+     - 1.903 ns (0.042)
    * - top
      - ``scan_clk[0]`` to ``[4]``
-     - 3.895 to 4.882 ns (at most 0.997)
-     - 1.648 to 2.114 ns (at most 0.462)
+     - 3.615 to 4.401 ns (at most 0.859)
+     - 1.529 to 1.868 ns (at most 0.417)
 
 In release 1.0, before the phase balance, the top's ``clk`` tree read
 4.774 ns (1.077) and its scan clocks 3.637 to 3.868 ns (at most 1.899) at the
@@ -587,15 +587,14 @@ slow corner.
 
 The phases rise 8 ns apart at the pins, and the spacing at the flops is 8 ns
 less the difference between the latest clock arrival of one phase and the
-earliest of the next. ``make phase-spacing`` measured it in the clean ``make
-signoff`` of release 1.1.1 (``runs/release_1_1_1.rst``), with both levels in
-one timer session and the derates applied. The least spacing is 6.500 ns
-within the top, 6.541 ns within a lane in place and 6.446 ns across the whole
-block at the slow corner (7.327, 7.406 and 7.247 ns at the fast corner),
-against the specification's 6 ns. The least is from phase 3, which reaches
-the top's registers up to 5.174 ns after its edge, to phase 4, which reaches
-them from 3.619 ns behind its root delay; from phase 4 to phase 0 the block
-leaves 6.602 ns.
+earliest of the next. ``make phase-spacing`` measured it in the ``make
+signoff`` of release 1.1.2 (``runs/release_1_1_2.rst``), with both levels in
+one timer session and the derates applied. The least spacing is 6.477 ns
+within the top, 6.538 ns within a lane in place and 6.426 ns across the whole
+block at the slow corner (7.345, 7.422 and 7.333 ns at the fast corner),
+against the specification's 6 ns. Across the block the least is from phase 1
+to phase 2; from phase 3 to phase 4 it is 7.283 ns, and from phase 4 to
+phase 0 6.820 ns.
 
 The functional constraints hold the scan clocks and ``scan_mode`` at 0, so no
 repair buffers their nets. After placement the top's flow builds a chain of
@@ -679,7 +678,8 @@ is met at depth 12 with the same figure.
 The built levels are larger than the estimates. Every flop without a reset
 maps to a kit flop with a reset pin held by a shared tie cell, and the clock
 trees, repair buffers and, at the top, the antenna diodes at the partition
-boundaries add the rest. The figures are from the sign-off runs.
+boundaries add the rest. The figures are from the sign-off runs of release
+1.1.2 (``runs/release_1_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -692,34 +692,36 @@ boundaries add the rest. The figures are from the sign-off runs.
      - Flops
    * - lane
      - 15,000
-     - 18,237
-     - 22,993
+     - 18,115
+     - 22,014
      - 3,761
    * - top
      - 12,000
-     - 19,785
-     - 33,571
-     - 5,483
+     - 20,547
+     - 35,054
+     - 5,638
    * - unit, four lanes and the top
      - 72,000
-     - 92,733
-     - 125,543
-     - 20,527
+     - 93,007
+     - 123,110
+     - 20,682
 
 Scan chains
 ~~~~~~~~~~~
 
 Every chain holds at most 800 flops, and all chains lie within 10% of each
-other. At depth 12 the lane has 3,761 flops in six chains, five of 627 flops
-and one of 626. The top has 5,483 flops, over the plan's 4,000 because of the
-four eight-entry receive FIFOs of the row reduction (1,280 flops) and the
-per-lane copies of the request broadcast. Five chains could not hold them
-within 800 each, so the top has eight, three of 686 flops and five of 685.
-The shortest chain of the block (626) is 8.7% shorter than the longest (686).
-The scan shift simulation of the final netlists traced these lengths. Each
-chain runs phase 4 flops first and phase 0 flops last, so every crossing
-between phase groups shifts the receiving flop at least 8 ns before the
-sending one.
+other: the longest at most 1.1 times the shortest, over all 33 chains at the
+block's ports. At depth 12 the lane has 3,761 flops in six chains, five of
+627 flops and one of 626. The top has 5,638 flops, over the plan's 4,000
+because of the four eight-entry receive FIFOs of the row reduction (1,280
+flops), the per-lane copies of the request broadcast, and the empty-row run
+queues beside the row splitters' descriptor queues. Nine chains hold them at
+the lane's length, four of 627 flops and five of 626, so the block's chains
+hold 626 to 627 flops (0.2% apart). The top's stitching bounds its chains by
+the lane's stitching report, and ``chain-balance`` traces all 33 chains
+through the final netlists and judges them together. Each chain runs phase 4
+flops first and phase 0 flops last, so every crossing between phase groups
+shifts the receiving flop at least 8 ns before the sending one.
 
 Phase groups
 ~~~~~~~~~~~~
@@ -981,14 +983,14 @@ rail, with each lane copy drawing the power of the lane's own analysis.
    * - top
      - functional
      - 1.1%, 13.2 mV
-     - 0.883%, 10.59 mV at 174.1 mW
+     - 0.878%, 10.54 mV at 171.1 mW
    * - top
      - shift
      - 1.375%, 16.5 mV
-     - 0.404%, 4.85 mV at 84.33 mW
+     - 0.404%, 4.84 mV at 83.05 mW
 
-The functional figures are from the sign-off runs of the clean ``make
-signoff`` of release 1.1.1 (``runs/release_1_1_1.rst``), over the workload run's ``SCATTER`` beats (19,866
+The functional figures are from the sign-off runs of the ``make
+signoff`` of release 1.1.2 (``runs/release_1_1_2.rst``), over the workload run's ``SCATTER`` beats (19,866
 to 36,840 ns), and the shift figures from ``make shift-ir-lane`` and
 ``shift-ir-top`` on the same databases. The drops are estimates, because
 the power is computed at the typical corner from a simulation without cell

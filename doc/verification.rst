@@ -257,6 +257,19 @@ bypassed, a chain cut, a floating data input, a memory held enabled) and a
 capture with ``scan_en`` dropped one cycle early, and passes only if each of
 them fails on its own fault.
 
+Chain balance
+-------------
+
+``make chain-balance`` traces every chain at the block's ports through the
+final netlists of both levels, the lane's chains through its four copies, and
+judges them together: as many chains as the RTL package gives, at most 800
+flops each, and the longest at most 1.1 times the shortest. It writes the
+lengths to ``build/scan/chain_balance/chain_lengths.txt``.
+``make chain-balance-bad`` judges the lengths traced in release 1.1.1's final
+netlists (``tests/cases/chain_lengths_release_1_1_1.txt``), eight top chains
+of 704 and 705 flops against the lanes' 626 and 627, and passes only if the
+check fails on the balance.
+
 Four-state reset check
 ----------------------
 
@@ -272,8 +285,7 @@ Implementation checks
 does not measure. Each runs on the final (repaired) databases from
 ``make signoff`` or on its own, and each has a ``-bad`` target that spoils its
 input and passes only when the check fails on that spoil. The figures are
-from the clean ``make signoff`` of release 1.1.1
-(``runs/release_1_1_1.rst``).
+from the ``make signoff`` of release 1.1.2 (``runs/release_1_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -284,20 +296,24 @@ from the clean ``make signoff`` of release 1.1.1
      - Result
    * - ``scan-sim-lane``, ``scan-sim-top``
      - every chain shifts and captures as above
-     - pass, 6 and 32 chains
+     - pass, 6 and 33 chains
+   * - ``chain-balance``
+     - every chain at the block's ports at most 800 flops, the longest at
+       most 1.1 times the shortest
+     - pass, 33 chains of 626 to 627 flops (0.2%)
    * - ``shift-ir-lane``, ``shift-ir-top``
      - static drop in shift at most 0.625% (lane) and 1.375% (top), with the
        random-fill activity at the typical corner
-     - lane 0.019% (VSS, 0.23 mV) at 12.1 mW, top 0.404% (VSS, 4.85 mV) at
-       84.3 mW
+     - lane 0.019% (VSS, 0.23 mV) at 12.1 mW, top 0.404% (VSS, 4.84 mV) at
+       83.0 mW
    * - ``phase-spacing``
      - from the latest flop of a phase to the earliest of the next, at least
        6 ns, with derates
-     - pass: least 6.500 ns in the top, 6.541 ns in a lane in place,
-       6.446 ns flat (slow corner, phase 3 to phase 4)
+     - pass: least 6.477 ns in the top, 6.538 ns in a lane in place,
+       6.426 ns flat (slow corner, phase 1 to phase 2)
    * - ``hold-buffer-area``
      - hold buffers under 10% of the standard-cell area
-     - lane 715 buffers, 2.81%; top 2,627 buffers, 5.64%
+     - lane 715 buffers, 2.81%; top 1,966 buffers, 4.34%
    * - ``top-floorplan-check``
      - lanes in a row along the south edge, R0, MY, R0, MY, channels of at
        most 30 um, pins on their edges, lane utilization 56%
@@ -309,10 +325,10 @@ from the clean ``make signoff`` of release 1.1.1
    * - ``flat-timing``
      - no negative slack with both levels' netlists and parasitics in one
        session, every mode, slow and fast
-     - pass: setup +0.017 ns (capture, slow), hold +0.035 ns (fast),
-       setup into the lanes +1.188 ns
+     - pass: setup +0.125 ns (func and capture, slow), hold +0.004 ns
+       (shift, fast, from ``scan_in[6]``), setup into the lanes +1.163 ns
 
 In the shift IR check at the top, each lane copy draws the power of the
 lane's own shift analysis at its supply pins. Where that current is drawn
 inside the lane is left to the lane's own analysis, and the two drops add
-(0.23 mV and 4.85 mV against the 24 mV budget).
+(0.23 mV and 4.84 mV against the 24 mV budget).

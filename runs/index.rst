@@ -268,6 +268,22 @@ follows the table.
      - 0
      - 0
      - 759,960 um2, 36,006 cells; 174.1 mW block on the ``SCATTER`` window
+   * - lane, ``make signoff``, release 1.1.2
+     - routed, GDS, signoff PASS (30 checks)
+     - +0.921
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 414,921 um2, 56.07%; equal to release 1.1.1's lane
+   * - top, nine chains, ``make signoff``, release 1.1.2
+     - routed, GDS, signoff PASS (31 checks)
+     - +0.125
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 739,671 um2, 35,054 cells; 171.1 mW block on the ``SCATTER`` window
 
 Records
 -------
@@ -303,3 +319,4 @@ Records
    mac_empty_rows
    repair_layout
    release_1_1_1
+   release_1_1_2

@@ -11,18 +11,23 @@ partitions (`iona_lane`, placed R0, MY, R0, MY) under a top level
 
 ![Top level routed, with the four lane partitions as abstracts](runs/iona_spmv_routed.png)
 
-**Status: release 1.1.1 (commit 8c21dca) is signed off.** One clean `make
-signoff` built both levels from an empty `build/`: the lane's `signoff` run
-gave SIGNOFF PASS, every own check passed beside its failing `-bad` run, and
-the hand-off views were built. The top's run in it failed one check, `record`:
-27,456 endpoints under timing exceptions against the 27,460 of
-`runs/signoff.csv`; the endpoints that differ from the recorded layout's are
-antenna diodes, which the routing placed anew. The top's figures were recorded from that run's databases (`signoff run
---record`, commit 8c21dca), and the top's whole `signoff` run on the same
-databases then gave SIGNOFF PASS. `signoff/pending` is empty
-(`runs/release_1_1_1.rst`).
+**Status: release 1.1.2 (commit 4dd3300) is signed off.** One `make
+signoff` built both levels from an empty `build/` on the sources of commit
+2e3ade5 and stopped in the hand-off's scan shift simulation of the top, whose
+testbench drew 32 random bits for 33 chains. With that testbench repaired and
+the top's figures recorded (commits 16f6b7f and 4dd3300, neither read by a
+layout stage), its two remaining steps, `make handoff-views-reports` and `make
+signoff-checks`, ran in the same build: SIGNOFF PASS at both levels, every own
+check passed beside its failing `-bad` run, and the hand-off views were built.
+`signoff/pending` is empty (`runs/release_1_1_2.rst`).
 
-Release 1.1.1 carries two repairs of the top level's RTL that tests found
+Release 1.1.2 balances the scan chains of the whole block. The top has nine
+chains of 626 and 627 flops, the lanes six each of 626 and 627, so the 33
+chains at the block's ports lie 0.2% apart. The top's stitching bounds its
+chains by the lane's as built, and `make chain-balance` judges all 33 chains
+of the final netlists together.
+
+Release 1.1.1 carried two repairs of the top level's RTL that tests found
 after release 1.1 (commit be179dd, `runs/mac_empty_rows.rst`): a `MAC` with 24
 or more empty rows between two slots of one beat stopped the unit, and the
 gather round-trip assertion fired after a core reset of the minimum length.
@@ -33,37 +38,38 @@ delay cell at the root of `scan_clk[4]` spaces phase 4 from the late phase 3.
 
 **RTL freeze:** the RTL was frozen at commit cf97c0f. The lane's RTL is
 unchanged since. The top level's RTL changed at commit be179dd for the two
-failing tests above. An RTL change needs a reason from a report, a review or
-a failing test.
+failing tests above, and at commit 2e3ade5 for the ninth top chain, which
+widens `scan_in` and `scan_out` to 33 bits. An RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
-The figures come from the whole `signoff` run of each level in the clean
-`make signoff` of release 1.1.1 and from the project's own checks in the same
-run (`runs/release_1_1_1.rst`). Power and IR drop cover the workload run's
+The figures come from the whole `signoff` run of each level in the `make
+signoff` of release 1.1.2 and from the project's own checks in the same run
+(`runs/release_1_1_2.rst`). Power and IR drop cover the workload run's
 `SCATTER` beats.
 
 | Target | Specification | Lane partition | Top level |
 |---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.921 ns | +0.081 ns |
-| Hold, every mode and corner | 0 ns | +0.042 ns (fast) | +0.035 ns (fast) |
+| Core clock, setup, slow corner, 5% OCV, 250 ps | 8.47 ns | +0.921 ns | +0.125 ns |
+| Hold, every mode and corner | 0 ns | +0.042 ns (fast) | +0.033 ns (fast) |
 | Modes closed for setup and hold | func, shift, capture | all three, slow, typical and fast | all three, slow, typical and fast |
-| Port skew, capture, slow | 0.5 ns | 0.369 ns | 0.403 ns |
-| Port skew, shift, slow | 1.2 ns | met | 0.554 ns |
-| Clock-pin slew, typical | at most 150 ps | 129.0 ps | 118.4 ps |
+| Port skew, capture, slow | 0.5 ns | 0.369 ns | 0.362 ns |
+| Port skew, shift, slow | 1.2 ns | 0.068 ns | 0.433 ns |
+| Clock-pin slew, typical | at most 150 ps | 129.0 ps | 85.0 ps |
 | Slew, capacitance, fanout | the kit's and the SDC's | met | met |
 | Random-index `MAC` throughput | 3,200 nonzeros per 1,000 cycles | 3,936 (unit) | |
-| Instances (estimate) | 15,000 lane, 12,000 top | 22,014 placed cells | 36,006 placed cells |
-| Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 8 of 704 or 705 |
-| Phase spacing at the flops, slow | at least 6 ns | 6.541 ns in place | 6.500 ns, 6.446 ns flat |
+| Instances (estimate) | 15,000 lane, 12,000 top | 22,014 placed cells | 35,054 placed cells |
+| Scan chains | at most 800 flops, within 10% | 6 of 626 or 627 | 9 of 626 or 627; the block's 33 chains 626 to 627, 0.2% apart |
+| Phase spacing at the flops, slow | at least 6 ns | 6.538 ns in place | 6.477 ns, 6.426 ns flat |
 | Partition utilization | 56% | 56.07% | |
 | Partition outline (goal) | at most 1,234,518 um2 | 1,209.60 x 982.80 um, 1,188,795 um2 | 4,979.52 x 1,542.24 um |
 | Channels between partitions | at most 30 um | | 20.16 um |
-| Power on the `SCATTER` window (estimate) | | 23.90 mW | 174.1 mW with its four lanes |
-| Static IR drop, functional | 0.5% lane, 1.1% top | 0.095% (1.14 mV) | 0.883% (10.59 mV) |
-| Static IR drop, shift | 0.625% lane, 1.375% top | 0.019% (0.23 mV) | 0.404% (4.85 mV) |
-| Hold buffers | under 10% of cell area | 2.81% | 5.64% |
-| Flat timing across both levels | no negative slack | | setup +0.017 ns, hold +0.035 ns |
+| Power on the `SCATTER` window (estimate) | | 23.90 mW | 171.1 mW with its four lanes |
+| Static IR drop, functional | 0.5% lane, 1.1% top | 0.095% (1.14 mV) | 0.878% (10.54 mV) |
+| Static IR drop, shift | 0.625% lane, 1.375% top | 0.019% (0.23 mV) | 0.404% (4.84 mV) |
+| Hold buffers | under 10% of cell area | 2.81% | 4.34% |
+| Flat timing across both levels | no negative slack | | setup +0.125 ns, hold +0.004 ns (shift, fast) |
 | DRC and LVS | clean | clean | clean |
 
 The lane's utilization is the outline rule's result for the 18,115 cells that
@@ -103,6 +109,30 @@ run.
   power is now taken over its `SCATTER` beats; they are not yet restated for
   that window.
 
+## Release 1.1.2
+
+- Commit: 4dd3300. Both levels built from a clean checkout of commit 2e3ade5
+  with `build/` empty by `make signoff JOBS=8` (2 h 32 min, to the hand-off's
+  scan shift simulation), then `make handoff-views-reports` and `make
+  signoff-checks JOBS=8` in the same build at 4dd3300 (1 h 31 min)
+  (`runs/release_1_1_2.rst`).
+- Lane partition `iona_lane`: SIGNOFF PASS, 30 checks passed; its netlist
+  and views equal release 1.1.1's.
+- Top level `iona_spmv`: SIGNOFF PASS, 31 checks passed, `record` among
+  them.
+- Own checks: all passed, each beside its `-bad` run, which failed as it
+  must.
+- `signoff/pending` is empty.
+- Views handed over, per level, from `make handoff` in `build/handoff/`: the
+  final OpenROAD database, GDS (the top merged with the lane), LEF, Verilog
+  netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for
+  func, shift and capture, timing reports of every mode at the slow and fast
+  corners, and IR drop of the functional and shift cases; 50 files in its
+  manifest. Excerpts: `runs/handoff_excerpts.rst`, `runs/top_worst_paths.rst`,
+  `runs/lane_worst_paths.rst`.
+- Figures that rest on the SRAMs' typical-only power tables or on simulated
+  activity without cell delays (power, IR drop) are estimates.
+
 ## Release 1.1.1
 
 - Commit: 8c21dca. Built by one `make signoff JOBS=8` from a clean checkout
@@ -119,8 +149,7 @@ run.
   netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for
   func, shift and capture, timing reports of every mode at the slow and fast
   corners, and IR drop of the functional and shift cases; 50 files in its
-  manifest. Excerpts: `runs/handoff_excerpts.rst`, `runs/top_worst_paths.rst`,
-  `runs/lane_worst_paths.rst`.
+  manifest. The excerpts in `runs/` now come from release 1.1.2.
 - Figures that rest on the SRAMs' typical-only power tables or on simulated
   activity without cell delays (power, IR drop) are estimates.
 
@@ -138,8 +167,7 @@ run.
   netlist, Liberty and SPEF for the slow, typical and fast corners, SDC for
   func, shift and capture, timing reports of every mode at the slow and fast
   corners, and IR drop of the functional and shift cases; 50 files in its
-  manifest. Excerpts: `runs/handoff_excerpts.rst`, `runs/top_worst_paths.rst`,
-  `runs/lane_worst_paths.rst`.
+  manifest.
 - Figures that rest on the SRAMs' typical-only power tables or on simulated
   activity without cell delays (power, IR drop) are estimates.
 
@@ -180,7 +208,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, checks that the committed bench cases
 equal what `tests/gen_cases.py` writes, runs the four-state reset check (and
-shows it failing without a reset), runs `signoff` on the bench, its coverage
+shows it failing without a reset), shows the chain balance check failing on
+release 1.1.1's chain lengths, runs `signoff` on the bench, its coverage
 and its mutants at both levels, runs the bench's `empty_rows` case and the
 directed core-reset bench (`make bench-directed`), carries the lane through global placement,
 holds it to the floorplan and scan targets (and shows that check failing on a
@@ -190,8 +219,8 @@ spoiled copy), and runs `signoff run --early` at both levels.
 routed-database repair stage, writes the hand-off views, and runs `signoff` on
 the lane beside the project's own checks, then on the top, which reads the
 lane's run (`make signoff-checks` runs that step alone on the built
-databases). Release 1.1.1 took 3 h 54 min on this machine (15 cores, 47 GB);
-the top's DRC decks are most of the last 45 minutes.
+databases). Release 1.1.1's clean run took 3 h 54 min on this machine (15
+cores, 47 GB); the top's DRC decks are most of the last 45 minutes.
 
 | Target | What it does |
 |---|---|
@@ -211,6 +240,7 @@ input and passes only when the check fails:
 | Target | What it checks |
 |---|---|
 | `scan-sim-lane`, `scan-sim-top` | flush, capture and random fill of every chain of the final netlists, the `scan_en` rule, no memory enabled in shift |
+| `chain-balance` | every chain at the block's ports traced through both final netlists: the RTL package's count, at most 800 flops each, the longest at most 1.1 times the shortest; its `-bad` run judges release 1.1.1's traced lengths |
 | `shift-ir-lane`, `shift-ir-top` | static IR drop in shift from the random-fill activity |
 | `flat-timing` | both levels' netlists and parasitics in one timer session, every mode, slow and fast |
 | `phase-spacing` | spacing of the five shift phases at the flops |
