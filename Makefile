@@ -27,10 +27,10 @@ test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# Committed cases must equal what the generator writes
+# Committed bench cases must equal what the generator writes; tests/cases/scan holds the scan checks' inputs
 cases-check:
 	$(PYTHON) tests/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases
+	diff -r -q -x scan tests/cases build/cases
 
 # Protocol models, outside CI
 model:

@@ -266,7 +266,7 @@ judges them together: as many chains as the RTL package gives, at most 800
 flops each, and the longest at most 1.1 times the shortest. It writes the
 lengths to ``build/scan/chain_balance/chain_lengths.txt``.
 ``make chain-balance-bad`` judges the lengths traced in release 1.1.1's final
-netlists (``tests/cases/chain_lengths_release_1_1_1.txt``), eight top chains
+netlists (``tests/cases/scan/chain_lengths_release_1_1_1.txt``), eight top chains
 of 704 and 705 flops against the lanes' 626 and 627, and passes only if the
 check fails on the balance.
 

@@ -51,7 +51,7 @@ chain-balance:
 # 626 and 627, which must fail on the balance
 chain-balance-bad:
 	mkdir -p $(SCAN_WORK)/chain_balance
-	if $(CHAIN_BALANCE) --lengths tests/cases/chain_lengths_release_1_1_1.txt > $(SCAN_WORK)/chain_balance/bad.log 2>&1; then \
+	if $(CHAIN_BALANCE) --lengths tests/cases/scan/chain_lengths_release_1_1_1.txt > $(SCAN_WORK)/chain_balance/bad.log 2>&1; then \
 	  cat $(SCAN_WORK)/chain_balance/bad.log; echo "chain-balance-bad: release 1.1.1's chains passed"; exit 1; fi
 	grep "FAIL\|chains of" $(SCAN_WORK)/chain_balance/bad.log
 	grep -q "FAIL the longest chain (705) is more than a tenth over the shortest (626)" $(SCAN_WORK)/chain_balance/bad.log || \

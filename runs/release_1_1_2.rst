@@ -26,7 +26,7 @@ Changes
       chain-balance: FAIL 32 chains, the RTL package gives 33
       chain-balance: FAIL the longest chain (705) is more than a tenth over the shortest (626)
 
-  Those lengths are kept in ``tests/cases/chain_lengths_release_1_1_1.txt``,
+  Those lengths are kept in ``tests/cases/scan/chain_lengths_release_1_1_1.txt``,
   and ``make chain-balance-bad`` (in ``make check``) passes only when the
   check fails on their balance.
 - The scan and four-state testbenches take the chain count from the RTL
